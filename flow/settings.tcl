@@ -127,7 +127,6 @@ set clock_top_layer        M7
 set route_adjustment_horizontal 0.15
 set route_adjustment_vertical   0.25
 set route_congestion_iterations 12
-set route_end_iteration    64
 
 # ===========================================================================
 # Finish
@@ -143,7 +142,13 @@ set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 
 # The router runs alone on the machine, so it takes more threads than the
 # other stages. The count is fixed, because the result depends on it.
-set route_threads          14
+set route_threads          12
+# The router stops after this many iterations. On the present placement
+# it leaves about 1,600 violations after nine iterations (three hours), and
+# each further iteration removes about a seventh of them, so the count
+# bounds the run to what a working day allows until the placement relieves
+# M2 over the matcher.
+set route_end_iteration    9
 
 # ===========================================================================
 # Legalization
