@@ -132,6 +132,13 @@ set route_congestion_iterations 12
 # Finish
 # ===========================================================================
 
+# M8 straps centred on rails of their own supply, narrower than a row so
+# that the other supply's stacks pass clear (0.27 um rows, stacks' M8 pads
+# 96 nm high, 40 nm spacing below 0.5 um of width), at half the pitch of
+# the grid stage's straps
+set mesh_m8_width          0.34
+set mesh_m8_pitch          5.4
+set mesh_m8_offset         2.7
 # Filler only, so no decap cell sits under a wire it could short, in each
 # threshold flavour, since the placer fills a gap with its neighbours' implant
 set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -12,161 +12,27 @@ set reports   [file join $build_dir reports]
 file mkdir $final_dir $reports
 
 # ===========================================================================
-# Power grid repair
+# M8 straps
 # ===========================================================================
 
-# pdngen builds the via stacks from the M2 rails to the M9 straps apart
-# from the M8 mesh, which is a grid of its own, and some of them cross an
-# M8 strap of the other supply: on this floorplan's grid, 6,294 cuts and
-# fill pieces on M8, about 2,100 stacks, short VDD to VSS. The cuts and
-# fill pieces of each such stack between rail and strap are removed, after
-# routing kept clear of them. This stands in until the grid stage builds no
-# such stack: a rail segment whose only stacks are removed is cut off
-# (3,058 pins and shapes in sign-off's grid check of a scratch copy).
-proc box_layers {box} {
-    if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getBlockVia] }
-        return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-    }
-    return [list [[$box getTechLayer] getName]]
-}
-proc overlaps {a b} {
-    expr {[lindex $a 0] < [lindex $b 2] && [lindex $a 2] > [lindex $b 0] &&
-          [lindex $a 1] < [lindex $b 3] && [lindex $a 3] > [lindex $b 1]}
-}
-# A via's box in the database is not its footprint, so a via is taken as
-# its placement point.
-proc bounds {box} {
-    if {[$box isVia]} {
-        lassign [$box getViaXY] x y
-        return [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
-    }
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-proc centre {box} {
-    lassign [bounds $box] x0 y0 x1 y1
-    list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-}
+# The grid stage builds its M8 straps as a grid of their own, 0.8 um wide,
+# so that each covers rails of both supplies and the stacks from the other
+# supply's rails to M9 short it (6,294 shapes on this floorplan, about 2,100
+# stacks), while the stacks of its own supply put cuts 42 nm from its array
+# (V8 spacing). Until that stage builds them otherwise, the straps are
+# taken out here and built again, narrower than a row and centred on a rail
+# of their own supply (m8_mesh.tcl). Only M8 and the cuts from M8 to M9
+# change, above the routing layers.
+source [file join [file dirname [info script]] m8_mesh.tcl]
 
-proc remove_crossing_stacks {layer} {
-    set block [ord::get_db_block]
-    set straps [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [$box getWireShapeType] eq "STRIPE" &&
-                    [[$box getTechLayer] getName] eq $layer} {
-                    dict lappend straps [$net getName] [bounds $box]
-                }
-            }
-        }
-    }
-    set removed 0
-    set stacks 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        set others {}
-        dict for {name boxes} $straps {
-            if {$name ne [$net getName]} { lappend others {*}$boxes }
-        }
-        # Footprints of this net's stack pieces on the layer that touch a strap of another net
-        set centres {}
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN RING}} continue
-                if {$layer ni [box_layers $box]} continue
-                foreach strap $others {
-                    if {[overlaps [bounds $box] $strap]} {
-                        lappend centres [centre $box]
-                        break
-                    }
-                }
-            }
-        }
-        if {![llength $centres]} continue
-        incr stacks [llength $centres]
-        # Every via and fill piece of those stacks, below the top strap
-        foreach swire [$net getSWires] {
-            set doomed {}
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN RING}} continue
-                lassign [centre $box] x y
-                foreach centre $centres {
-                    if {abs($x - [lindex $centre 0]) <= 150 && abs($y - [lindex $centre 1]) <= 150} {
-                        lappend doomed $box
-                        break
-                    }
-                }
-            }
-            foreach box $doomed {
-                odb::dbSBox_destroy $box
-                incr removed
-            }
-        }
-        puts "supply [$net getName]: [llength $centres] stack pieces on $layer cross another net's strap"
-    }
-    puts "crossing stacks removed: $removed shapes"
-    return $removed
+if {[m8_mesh::conflicts] != 0} {
+    m8_mesh::remove
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    m8_mesh::build [expr {round($mesh_m8_width * $dbu)}] [expr {round($mesh_m8_pitch * $dbu)}] \
+        [expr {round($mesh_m8_offset * $dbu)}] [expr {round($sram_row_halo * $dbu)}]
 }
-
-# Where a stack crosses an M8 strap of its own supply, its M8 to M9 cuts
-# fall inside the mesh's via array between that strap and the M9 strap,
-# 42 nm from its cuts (V8.S.1-2 in the kit's deck, 5,422 markers on a
-# trial). Those stacks keep their cuts up to M8 and reach M9 through the
-# strap and the mesh's array.
-proc remove_stack_cuts_in_straps {} {
-    set block [ord::get_db_block]
-    set removed 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        set straps {}
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [$box getWireShapeType] eq "STRIPE" &&
-                    [[$box getTechLayer] getName] eq "M8"} {
-                    lappend straps [bounds $box]
-                }
-            }
-        }
-        set points [dict create]
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] && [box_layers $box] eq {M7 M8}} {
-                    foreach strap $straps {
-                        if {[overlaps [bounds $box] $strap]} {
-                            dict set points [$box getViaXY] 1
-                            break
-                        }
-                    }
-                }
-            }
-        }
-        foreach swire [$net getSWires] {
-            set doomed {}
-            foreach box [$swire getWires] {
-                if {[$box isVia] && [box_layers $box] eq {M8 M9} && [dict exists $points [$box getViaXY]]} {
-                    lappend doomed $box
-                }
-            }
-            foreach box $doomed {
-                odb::dbSBox_destroy $box
-                incr removed
-            }
-        }
-    }
-    puts "stack cuts removed inside M8 straps: $removed"
-    return $removed
-}
-
-remove_crossing_stacks M8
-if {[remove_crossing_stacks M8] != 0} {
-    error "supply stacks still cross the other supply's M8 straps"
-}
-remove_stack_cuts_in_straps
-if {[remove_stack_cuts_in_straps] != 0} {
-    error "stack cuts remain inside the M8 straps"
+if {[m8_mesh::conflicts] != 0} {
+    error "M8 straps still meet the other supply's stacks"
 }
 
 # ===========================================================================
