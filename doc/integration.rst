@@ -112,11 +112,15 @@ edge. The SRAMs' M4 supply stripes join the M9 straps by via stacks.
 Layer    Direction   Width (um)  Pitch (um)  Offset (um)  Role
 =======  ==========  ==========  ==========  ===========  ==========
 M1, M2   horizontal  0.018       row         followpins   Cell rails
-M8       horizontal  0.8         10.8        2.7          Mesh
+M8       horizontal  0.34        5.4         2.7          Mesh
 M9       vertical    0.8         7.2         1.8          Pins
 =======  ==========  ==========  ==========  ===========  ==========
 
-VDD and VSS straps alternate half a pitch apart on both layers. The M9
+VDD and VSS straps alternate half a pitch apart on both layers. Each M8
+strap is centred on a cell rail of its own net, the one nearest to its
+pitch position, and is narrower than a row, so that the via stacks of the
+other net's rails pass beside it; it stops at the halos of the SRAMs, and
+joins each M9 strap of its net by an array of single cuts. The M9
 straps are the block's supply pins, and the chip's grid must connect to
 them over the core. The M8 straps carry no pin. The block was given the
 whole static IR-drop budget of 3% per rail for its own grid, measured from

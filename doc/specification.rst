@@ -491,7 +491,9 @@ and east edges and M5 on the south edge.
 --------------------
 
 Signals route on M1 to M7. Power uses M1 and M2 followpins, horizontal M8 and
-vertical M9 straps, joined by via stacks from M2 to M9. The SRAMs' M4
+vertical M9 straps, joined by via stacks from M2 to M9. An M8 strap is
+narrower than a row and centred on a rail of its own net, so that the
+stacks of the other net's rails pass beside it. The SRAMs' M4
 stripes join the straps by via stacks, and every SRAM is crossed by at
 least two straps of each net. Static IR drop must stay within 3% of the
 supply on each rail at the workload's power with 3 mW per SRAM. The block
