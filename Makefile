@@ -121,7 +121,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAGS      := L R SL
 
 $(STAMPS)/finish: $(STAMPS)/detail_route FORCE
-	$(call stamp,$@,$(SCRIPTS)/finish.tcl $(STAGE_COMMON) $(TREE_COMMON) $(STAMPS)/detail_route,$(foreach section,Run Finish,$(call SETTINGS_SECTION,$(section));))
+	$(call stamp,$@,$(SCRIPTS)/finish.tcl $(SCRIPTS)/m8_mesh.tcl $(STAGE_COMMON) $(TREE_COMMON) $(STAMPS)/detail_route,$(foreach section,Run Finish,$(call SETTINGS_SECTION,$(section));))
 
 $(FINAL)/6_final.odb: $(STAMPS)/finish | $(BUILD)/detail_route.odb
 	@mkdir -p $(LOGS) $(FINAL)
@@ -243,6 +243,11 @@ layout_image: $(BUILD)/detail_place.odb
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(SCRIPTS)/layout_image.tcl > $(LOGS)/layout_image.log 2>&1 || { tail -5 $(LOGS)/layout_image.log; exit 1; }
 	klayout -b -r $(SCRIPTS)/layout_image.py -rd boxes_file=$(BUILD)/place_boxes.txt -rd png_file=$(BUILD)/place.png
+
+# The routed block from its GDS: routing layers and supply straps
+.PHONY: gds_image
+gds_image: $(FINAL)/6_final.gds
+	klayout -b -r $(SCRIPTS)/gds_image.py -rd gds_file=$< -rd png_file=$(BUILD)/route.png
 
 .PHONY: check_floorplan
 check_floorplan: $(BUILD)/detail_place.odb
