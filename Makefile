@@ -90,7 +90,7 @@ $(1): $(BUILD)/$(1).odb
 endef
 
 $(eval $(call layout_stage,floorplan,floorplan.tcl,synth,Floorplan Pins,synth.v))
-$(eval $(call layout_stage,pdn,pdn.tcl,floorplan,Power_grid,floorplan.odb))
+$(eval $(call layout_stage,pdn,pdn.tcl,floorplan,Power_grid,floorplan.odb,$(SCRIPTS)/m8_mesh.tcl))
 $(eval $(call layout_stage,tapcell,tapcell.tcl,pdn,Tap_cells,pdn.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap.tcl,tapcell,Scan,tapcell.odb))
 $(eval $(call layout_stage,global_place,global_place.tcl,scan_swap,Placement,scan_swap.odb))

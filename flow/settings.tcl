@@ -59,8 +59,12 @@ set rail_width           0.018
 set strap_m9_width       0.8
 set strap_m9_pitch       7.2
 set strap_m9_offset      1.8
-set strap_m8_width       0.8
-set strap_m8_pitch       10.8
+# M8 straps are narrower than a row, so that the other supply's stacks
+# pass clear (0.27 um rows, stacks' M8 pads 40 nm high, 40 nm spacing
+# below 0.5 um of width), and each is centred on the rail of its own
+# supply nearest to its place in the pitch.
+set strap_m8_width       0.34
+set strap_m8_pitch       5.4
 set strap_m8_offset      2.7
 
 # Via stacks from M9 down to the rails stay two cuts wide, so each costs
@@ -132,13 +136,6 @@ set route_congestion_iterations 12
 # Finish
 # ===========================================================================
 
-# M8 straps centred on rails of their own supply, narrower than a row so
-# that the other supply's stacks pass clear (0.27 um rows, stacks' M8 pads
-# 96 nm high, 40 nm spacing below 0.5 um of width), at half the pitch of
-# the grid stage's straps
-set mesh_m8_width          0.34
-set mesh_m8_pitch          5.4
-set mesh_m8_offset         2.7
 # Filler only, so no decap cell sits under a wire it could short, in each
 # threshold flavour, since the placer fills a gap with its neighbours' implant
 set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

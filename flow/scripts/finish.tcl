@@ -15,24 +15,11 @@ file mkdir $final_dir $reports
 # M8 straps
 # ===========================================================================
 
-# The grid stage builds its M8 straps as a grid of their own, 0.8 um wide,
-# so that each covers rails of both supplies and the stacks from the other
-# supply's rails to M9 short it (6,294 shapes on this floorplan, about 2,100
-# stacks), while the stacks of its own supply put cuts 42 nm from its array
-# (V8 spacing). Until that stage builds them otherwise, the straps are
-# taken out here and built again, narrower than a row and centred on a rail
-# of their own supply (m8_mesh.tcl). Only M8 and the cuts from M8 to M9
-# change, above the routing layers.
+# No shape of one supply on M8 may touch or come within spacing of the
+# other supply's straps (m8_mesh.tcl).
 source [file join [file dirname [info script]] m8_mesh.tcl]
-
 if {[m8_mesh::conflicts] != 0} {
-    m8_mesh::remove
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    m8_mesh::build [expr {round($mesh_m8_width * $dbu)}] [expr {round($mesh_m8_pitch * $dbu)}] \
-        [expr {round($mesh_m8_offset * $dbu)}] [expr {round($sram_row_halo * $dbu)}]
-}
-if {[m8_mesh::conflicts] != 0} {
-    error "M8 straps still meet the other supply's stacks"
+    error "M8 straps meet the other supply's stacks"
 }
 
 # ===========================================================================

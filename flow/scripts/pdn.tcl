@@ -34,19 +34,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_max_columns -cut_pitch {0.114 0.114}
 
 # ===========================================================================
-# M8 mesh
-# ===========================================================================
-
-# M8 runs parallel with the rails, which pdngen's channel repair takes for
-# rails left unconnected. The M8 straps therefore form a grid of their own.
-define_pdn_grid -name mesh -voltage_domains CORE
-
-set m8_spacing [expr {$strap_m8_pitch / 2.0 - $strap_m8_width}]
-add_pdn_stripe -grid mesh -layer M8 -width $strap_m8_width -spacing $m8_spacing \
-    -pitch $strap_m8_pitch -offset $strap_m8_offset
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
-
-# ===========================================================================
 # SRAM grid
 # ===========================================================================
 
@@ -56,6 +43,23 @@ define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_max_columns -cut_pitch {0.114 0.114}
 
 pdngen
+
+# ===========================================================================
+# M8 mesh
+# ===========================================================================
+
+# M8 runs parallel with the rails, and the stacks from every rail to M9
+# pass through it. pdngen has no strap that avoids the other supply's
+# stacks, so the straps are drawn by m8_mesh.tcl: narrower than a row,
+# each centred on a rail of its own supply, with an array of single cuts
+# to each M9 strap of that supply.
+source [file join [file dirname [info script]] m8_mesh.tcl]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+m8_mesh::build [expr {round($strap_m8_width * $dbu)}] [expr {round($strap_m8_pitch * $dbu)}] \
+    [expr {round($strap_m8_offset * $dbu)}] [expr {round($sram_row_halo * $dbu)}]
+if {[m8_mesh::conflicts] != 0} {
+    error "M8 straps meet the other supply's stacks"
+}
 
 # Every strap and rail joins its net's mesh, and every SRAM reaches it.
 check_power_grid -net VDD
