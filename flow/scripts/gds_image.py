@@ -3,9 +3,9 @@
 # ---------------------------------------------------------------------------
 #
 # Run with klayout -b -r gds_image.py -rd gds_file=... -rd png_file=...
-# Shows the routing layers M2 to M7 and the supply straps on M8 and M9 over
-# the cells' outlines; the cells' own layers are hidden, which keeps the
-# picture readable at the size of the README.
+# Shows the routing layers M2 to M7 and the supply straps on M8 and M9; the
+# cells' own layers and M1 are hidden, which keeps the picture readable at
+# the size of the README.
 
 import pya
 
