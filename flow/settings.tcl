@@ -148,11 +148,11 @@ set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # other stages. The count is fixed, because the result depends on it.
 set route_threads          12
 # The router stops after this many iterations. On the present placement
-# it leaves about 1,600 violations after nine iterations (three hours), and
-# each further iteration removes about a seventh of them, so the count
-# bounds the run to what a working day allows until the placement relieves
-# M2 over the matcher.
-set route_end_iteration    9
+# it left about 4,500 violations after five iterations (two hours) and
+# 1,600 after nine (three hours), so the count bounds the run to what a
+# working day allows, with time for the finish stage and sign-off after
+# it, until the placement relieves M2 over the matcher.
+set route_end_iteration    5
 
 # ===========================================================================
 # Legalization
