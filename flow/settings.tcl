@@ -147,11 +147,12 @@ set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # The router runs alone on the machine, so it takes more threads than the
 # other stages. The count is fixed, because the result depends on it.
 set route_threads          12
-# The router stops after this many iterations. On the present placement
-# it left about 4,500 violations after five iterations (two hours) and
-# 1,600 after nine (three hours), so the count bounds the run to what a
-# working day allows, with time for the finish stage and sign-off after
-# it, until the placement relieves M2 over the matcher.
+# The router stops after the iteration of this number, counted from 0. On
+# the present placement it left 3,107 violations after iteration 5 (two
+# hours, run 9) and about 1,600 after iteration 8 (three hours, run 8), so
+# the number bounds the run to what a working day allows, with time for the
+# finish stage and sign-off after it, until the placement relieves M2 over
+# the matcher.
 set route_end_iteration    5
 
 # ===========================================================================
