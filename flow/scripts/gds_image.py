@@ -30,6 +30,7 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(gds_file, False)
 view.max_hier()
 view.clear_layers()
@@ -39,8 +40,9 @@ for name, layer, colour in SHOWN:
     props.name = name
     props.fill_color = colour
     props.frame_color = colour
-    props.dither_pattern = 1 if layer < 80 else 5
-    props.width = 0
+    # Routing layers solid, supply straps as outlines over them
+    props.dither_pattern = 0 if layer < 80 else 1
+    props.width = 1
     view.insert_layer(view.end_layers(), props)
 view.zoom_fit()
 view.save_image(png_file, 1200, 750)
