@@ -30,6 +30,10 @@ is repeated on each. The runs are listed below.
      - 27 of 30
      - 18 of 20
      - 26 and 14
+   * - With counter reads around a core reset release in ``+test=ahb``
+     - 27 of 30
+     - 19 of 20
+     - 26 and 14
 
 The first bench missed five mutants in the matcher and the grading, because
 its model scenarios contended almost only on output 0. The two scenarios
@@ -38,10 +42,22 @@ happen on every output and every bid engine. The test-mode step of
 ``+test=core_reset`` checks that the reset synchronisers pass
 ``core_rst_n`` straight through while ``test_mode`` is 1.
 
+The third bench kills the mutant of ``ahb_regs`` in which the wait of a
+counter read no longer depends on ``hreadyout``. A counter read whose
+address phase still sees the core in reset is answered at once, and if
+that answer falls in the last ``hclk`` cycle before the synchronised reset
+status falls, the mutant starts a counter request that nothing ends. The
+next counter read then returns the value copied just after the reset. The
+``ahb`` run now releases the core reset on a falling ``hclk`` edge, reads a
+counter at each of the six following edges, and checks that a later read
+of the same counter returns the cells counted since the release. The
+sign-off run of run 9 (runs/route.rst, section 16) gave the second bench's
+figures again, and ``make test`` gave the third bench's.
+
 2. Survivors
 ============
 
-Five mutants survive and are listed below with the reason that no test at
+Four mutants survive and are listed below with the reason that no test at
 the ports catches them.
 
 .. list-table::
@@ -71,7 +87,3 @@ the ports catches them.
      - It matters only while a counter read is still requesting when a core
        reset ends. The read then returns the cleared counter a little
        earlier, with the same value.
-   * - ``ahb_regs``: ``!hreadyout`` stuck at 0 in ``counter_waiting``
-       (control)
-     - Looked at only briefly. The difference appears confined to the last
-       cycle of a counter read and was not shown at the ports.

@@ -945,6 +945,42 @@ module sch_plane_tb;
       fail($sformatf("%s at %03h (hsize %0d) was answered OKAY, expected ERROR", what, address, size));
   endtask
 
+  // The core reset is released on a falling hclk edge and a read of
+  // IN_CELLS[port] is taken at the rising edge edges + 1 after it, which
+  // returns 0. A later read of the same counter returns its value at that
+  // read, with the cells that entered since the release.
+  task automatic counter_read_at_core_release(input int port, input int edges);
+    logic [11:0] address = IN_CELLS + 12'(4 * port);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int waits;
+
+    // core reset, released on a falling hclk edge
+    @(negedge core_clk);
+    core_rst_n = 0;
+    wait_cycles(16);
+    @(negedge hclk);
+    core_rst_n = 1;
+
+    // read near the release, then the bus idles
+    repeat (edges) @(negedge hclk);
+    u_ahb.single(0, address, '0, 3'd2, 1, value, error, waits, aborted);
+    if (error || aborted || value != 0 || waits > COUNTER_WAITS)
+      fail($sformatf("IN_CELLS[%0d] read at hclk edge %0d after core reset: %08h error %0d, cut %0d, %0d wait states", port,
+                     edges + 1, value, error, aborted, waits));
+
+    // cells through the port, then the same counter again
+    wait_ready(400);
+    for (int k = 0; k < 3; k++)
+      u_source.push(port, (port + 5 * k + 1) % 16, 0, 0, tag_next++, 0, NORMAL, 16);
+    drain(2000);
+    read_counter(address, COUNTER_WAITS, value);
+    if (value != 32'(accepted[port]) || accepted[port] != 3)
+      fail($sformatf("IN_CELLS[%0d] reads %0d after a read at hclk edge %0d of a core release, scoreboard counts %0d",
+                     port, value, edges + 1, accepted[port]));
+  endtask
+
   task automatic run_ahb();
     logic [31:0] value;
     logic [31:0] previous;
@@ -1108,6 +1144,13 @@ module sch_plane_tb;
         fail($sformatf("back-to-back counter read %0d took %0d wait states", k, u_ahb.result_waits[k]));
     end
     wait_config_done(50);
+
+    // counter reads at each hclk edge around a core reset release. The
+    // core-in-reset status crosses a synchroniser, so one of these reads is
+    // answered at once in the last cycle that shows the reset.
+    for (int edges = 0; edges < 6; edges++)
+      counter_read_at_core_release((5 * edges + 6) % 16, edges);
+    expect_register(CONFIG_ADDRESS, 32'h0000_1808, "CONFIG after core resets");
   endtask
 
   // ---------------------------------------------------------------------------
