@@ -495,3 +495,104 @@ routed; the run served to find faults in the later stages:
   chain, with a lockup latch at each change (section 10).
 - The router needs about 41 GB at 14 threads; the swap file or fewer
   threads keep it clear of the machine's memory.
+
+15. Run 9: the routed pass
+==========================
+
+Run 9 rebuilt every stage from synthesis with the flow of commit
+``d255e83``. Of the items of section 14 it takes up only the power grid:
+the grid stage now draws the M8 straps itself (``m8_mesh.tcl``), 0.34 um
+wide at a pitch of 5.4 um, each centred on a rail of its own supply,
+stopped at the SRAM halos, and joined to each M9 strap of its supply by an
+array of single cuts, in place of pdngen's stack cuts there. The finish
+stage only checks that no M8 shape of one supply touches or comes within
+spacing of the other's straps. The grid stage reported:
+
+::
+
+   M8 mesh built: 403 straps, 69384 cuts to M9, 3173 stack cuts replaced
+   M8 shapes of one supply on or within spacing of the other's straps: 0
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+The placement, the tree, both repairs and global routing gave run 8's
+figures again to the tenth of a picosecond (section 10): setup -1.7 ps
+and hold +17.5 ps at SS after the tree, shift hold +20.7 ps at SS and
+-2.8 ps at FF, and after global routing and its repair setup -12.6 ps
+(TNS -155.1 ps) at SS, hold +26.0 ps at SS and +9.9 ps at FF, with no
+overflow. The stages from synthesis to global routing took 2 hours 14
+minutes at 8 threads, and detailed routing 2 hours 3 minutes.
+
+Detailed routing ran with 12 threads and stopped after iteration 5 (the
+router counts its last iteration from 0), with a swap file of 32 GB beside
+the machine's 47 GB of memory. Pin access took 6 minutes; the router's
+peak was 47.7 GB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0
+     - 95,228
+     - 30.4
+   * - 1
+     - 29,127
+     - 32.5
+   * - 2
+     - 25,724
+     - 25.3
+   * - 3
+     - 7,025
+     - 15.1
+   * - 4
+     - 4,462
+     - 6.0
+   * - 5
+     - 3,107
+     - 5.2
+
+The violations are the same as run 8's at each iteration that both ran.
+The 3,107 left after iteration 5, by kind and layer:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     95      0     38      0      6      0
+   EOL                  0    189      0     78      0     58      0      6      0      1
+   Metal Spacing       15    111      0    113      0     26      0      5      0     20
+   Recheck              0     18      0     10      0      1      0      0      0      0
+   Short                0    510     29    263      2    107      3     19      0     16
+   eolKeepOut           0    693      0    289      0    341      0     39      0      6
+
+M2 holds half of them (1,521), M3 753 and M4 533. Routed wire length is
+1,654,303 um, of which M3 has 504,786, M4 422,353 and M2 367,576 um.
+
+The finish stage placed 1,199,635 filler cells, renamed 2,715 instances
+apart from nets of the same name, and timed the extracted block at SS and
+FF (``make finish``):
+
+::
+
+   slack final func ss setup -135.4 tns -42505.7 hold 14.8
+   slack final func ff setup 343.8 tns 0.0 hold -19.9
+
+Setup lost 123 ps from global routing to extraction. The worst path runs
+from the matcher's ``match_out`` register to the dispatcher's
+``deq_valid`` register through three chains of BUFx3 placement buffers,
+each stage 55 to 97 ps on 12 to 22 fF of routed wire, with 67 ps of
+transition at the endpoint; the next ones run from one engine's
+``bid_target`` to another engine's ``row`` registers across the matcher.
+The extracted wires load the placement buffers far more than the
+estimates of global routing did, and 1,408 pins miss the 150 ps
+transition limit at SS (``final_electrical.txt``), up to 315 ps, most of
+them in the matcher and on the scan enable pins of clock gates. Hold at
+FF misses on 20 endpoints, by up to 19.9 ps, in the weight quantiser's
+``column_grade`` registers. No repair ran after global routing: the
+post-route repair is the first item of the next pass.
+
+The GDS was streamed by ``make gds`` with no orphan cell; the picture
+(runs/route.png, ``make gds_image``) shows M2 to M7 solid and the M8 and
+M9 straps as outlines.

@@ -11,8 +11,9 @@ end-of-life grade, with ideal clocks up to placement and propagated clocks
 from the tree on, on placement parasitics; run 4 gives the figures right
 after the tree, runs 5 and 6 those after the functional repair, run 7 the
 hold of a tree on a quick placement before repair (section 9 of
-runs/route.rst), and run 8 the full pass, with global-route parasitics
-from global routing on. Overflow is
+runs/route.rst), run 8 the full pass, with global-route parasitics
+from global routing on, and run 9 the routed pass, on parasitics extracted
+from the routed wires by the finish stage (section 15). Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
@@ -128,6 +129,24 @@ counted before detailed routing.
      - 0
      - 2,405 router violations after iteration 6
      - not taken
+   * - 9
+     - global route, repaired
+     - 16
+     - -12.6
+     - -155.1
+     - +26.0 (FF +9.9)
+     - 0
+     - not run
+     - not taken
+   * - 9
+     - routed to iteration 5, filled, extracted
+     - 16
+     - -135.4
+     - -42,505.7
+     - +14.8 (FF -19.9)
+     - 0
+     - 3,107 router violations after iteration 5
+     - 51,205
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
