@@ -8,7 +8,7 @@ engines that pairs inputs with outputs once per 16-cycle cell time, and a
 ASAP7 at 800 MHz (`core_clk`), with a 32-bit AHB-Lite slave on a 250 MHz
 asynchronous `hclk`, and closes at an end-of-life timing grade.
 
-![Placed sch_plane](runs/place.png)
+![Routed sch_plane, M2 to M7 and the M8 and M9 straps](runs/route.png)
 
 ## Targets and results
 
@@ -17,8 +17,9 @@ The bench figures are from `signoff run signoff/sch_plane.toml --only bench`
 and the mutants and coverage from `make test`. The placement figures are
 from run 3 (`make place_report`: SS, graded, ideal clocks) with the flow of
 commit `542f963`, on the 16-engine netlist, and were given again to the
-tenth of a picosecond by run 8. The figures after placement are from run
-8, with the flow of commit `e7863ae` up to global routing.
+tenth of a picosecond by runs 8 and 9. The figures after placement are
+from run 9, with the flow of commit `d255e83`, and its full sign-off run
+(`signoff run signoff/sch_plane.toml --record`, runs/route.rst, section 16).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,33 +33,44 @@ tenth of a picosecond by run 8. The figures after placement are from run
 | Outline | 1.6:1 | 392 x 245 um | flow/settings.tcl |
 | Keep-out, northeast | square of one fifth of the height, no cells, no M1 to M7 | 49 x 49 um | `make check_floorplan` |
 | Cells | about 50,000 (sign-off bar 150,000 logic cells) | 156,051 synthesised (145,475 without buffers and ties) | runs/synthesis.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make test` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.3% | `make test` |
-| Setup and hold after the tree, `func`, placement parasitics | not negative | setup -1.7 ps at SS, hold +17.5 ps at SS and +1.6 ps at FF | run 8, runs/route.rst |
-| Hold after the tree, `shift`, placement parasitics | not negative | +20.7 ps at SS, -2.8 ps at FF | run 8, runs/route.rst |
+| Setup and hold after the tree, `func`, placement parasitics | not negative | setup -1.7 ps at SS, hold +17.5 ps at SS and +1.6 ps at FF | runs 8 and 9, runs/route.rst |
+| Hold after the tree, `shift`, placement parasitics | not negative | +20.7 ps at SS, -2.8 ps at FF | runs 8 and 9, runs/route.rst |
 | Clock latency, free and gated registers, SS | balanced | 433 and 427 ps mean | run 8, runs/route.rst |
-| Setup and hold at global routing, `func` | not negative | setup -12.6 ps (TNS -155 ps) at SS, hold +26.0 ps at SS and +9.9 ps at FF | run 8, runs/route.rst |
-| Scan shift through 16 chains in tree order, four-state reset check | pass | pass (reset check with two waived flops) | run 7 netlist, runs/route.rst |
-| Setup and hold after routing, slews, clock layers, IR drop, DRC, LVS | specification's limits | not measured yet | |
+| Setup and hold at global routing, `func` | not negative | setup -12.6 ps (TNS -155 ps) at SS, hold +26.0 ps at SS and +9.9 ps at FF | runs 8 and 9, runs/route.rst |
+| Scan shift through 16 chains in tree order, four-state reset check | pass | pass on the final netlist, 31,557 flops (reset check with two waived flops) | run 9, `make gate_checks` |
+| Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints | run 9, sign-off |
+| Clock skew at port registers, clock transition at TT | 62.5 ps, 60 ps | 82.7 ps at SS (one register), 157.8 ps on 115 clock pins | run 9, sign-off |
+| Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`) | run 9, sign-off |
+| Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps | run 9, sign-off |
+| Clock transition | at most 80 ps | 12 clock nets over at SS, worst 161.5 ps | run 9, `make check_final` |
+| Clock nets above the leaves on M6 and M7 | beyond pin access | 2,642 of 5,309 nets leave them, 15% of their wire | run 9, `make check_final` |
+| SLVT share | at most 35% of cells | 7.7% | run 9, `make check_final` |
+| Utilization, routed | 52% at the outline | 56.8% | run 9, `make check_floorplan_final` |
+| Detailed routing | no violation | 3,107 router violations after iteration 5 | run 9, runs/route.rst |
+| DRC and LVS | no class beyond a stock block's, clean | DRC 154 markers in 10 rules beyond a stock block's, all over the matcher; LVS 156 shorts | run 9, sign-off |
+| IR drop, static | at most 3% per rail | 0.79% on VDD, 0.62% on VSS (SRAM power as stated, so an estimate) | run 9, sign-off |
 
 ## Status
 
-The block is specified, modelled and tested at full size, and the 16-engine
-netlist of the frozen RTL is placed within 0.3 ps of the period at SS with
-ideal clocks. In run 8 the clock tree was built with the scan chains
-reordered along it, hold was repaired in both modes with 15,385 added
-cells (48,129 in run 6), and global routing left no overflow, with setup
-12.6 ps short at SS on routed estimates (runs/route.rst). Detailed routing
-had fallen from 95,228 violations to 2,405 in seven iterations when the time
-for the pass ran out, so there is no routed database yet: the GDS, the
-hand-off views, the project's final checks and the full sign-off run have
-not been made on this design, no sign-off figures after routing exist, and
-`signoff/pending` is not written. A scratch copy of the later stages on an
-unrouted database found a VDD to VSS short and V8 spacing errors in the
-power grid. The finish stage now removes the stacks concerned, which
-clears the short but cuts off short rail segments (3,058 pins and shapes
-in sign-off's grid check), so the power grid stage itself must be mended
-(runs/route.rst, sections 11 and 13). `BID_ENGINES` is 16, although 8 engines give the smaller
+The block is not signed off. It is specified, modelled and tested at full
+size, and run 9 took the 16-engine netlist of the frozen RTL from synthesis
+to a routed, filled and streamed layout on the 392 x 245 um outline, and
+through the sign-off command in full (runs/route.rst, sections 15 and 16).
+Placement, the tree, both hold repairs and global routing gave run 8's
+figures again, with no overflow and setup 12.6 ps short at SS on routed
+estimates. The detailed router was stopped after iteration 5 with 3,107
+violations, half of them on M2 over the matcher, so sign-off's LVS finds
+156 shorts and its DRC fails. No repair ran after routing, and the
+extracted block misses setup at SS by 135.4 ps and the 150 ps transition
+on 1,408 pins. Every miss stands in `signoff/pending` with its figure. The
+power grid stage now draws the M8 straps so that no stack shorts them, and
+sign-off's grid check passes. The next pass relieves M2 over the matcher at
+placement, adds a post-route repair, keeps the short clock nets above the
+leaves on M6 and M7, and moves the `hclk` segment of its chain away from
+`scan_in[12]`.
+`BID_ENGINES` is 16, although 8 engines give the smaller
 count, because two auction rounds deliver 93.25% of a 90% uniform load in
 the bench (runs/synthesis.rst). The netlist holds about three times the
 planned 50,000 cells, most of them flip-flops of the VOQ state.
@@ -109,6 +121,7 @@ Other targets:
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
 | `make views` | GDS, abstract LEF and a timing model for SS and FF |
+| `make gds_image` | Picture of the routed block from its GDS (runs/route.png) |
 | `make check_final` | SLVT share, derate grade of both SDC files, slews at SS and FF, clock layers, routed keep-out |
 | `make gate_checks` | Scan shift through every chain and the four-state reset check on the final netlist |
 | `make signoff` | Everything above from a clean checkout, then the sign-off command in full |
