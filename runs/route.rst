@@ -596,3 +596,159 @@ post-route repair is the first item of the next pass.
 The GDS was streamed by ``make gds`` with no orphan cell; the picture
 (runs/route.png, ``make gds_image``) shows M2 to M7 solid and the M8 and
 M9 straps as outlines.
+
+16. Sign-off of run 9
+=====================
+
+``signoff run signoff/sch_plane.toml -j 8 --record``, every check in both
+modes at SS, TT and FF, was started on the routed database and GDS of run
+9, from commit ``7799907``, at 18:02. By 20:55 every check had ended but
+``routing``, which was still checking tiles of the layout one after
+another, and the project checks ``levels``, ``goals``, ``faults`` and
+``record``, which had not reported.
+The run was left going, so its verdict, the routing check's figures and
+the record (runs/signoff.csv) are not part of this record. The checks that
+ended, and their results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Result
+     - Figures
+   * - rebuilt
+     - N/A
+     - no [[rebuilt]] view is listed
+   * - frozen
+     - N/A
+     - the configuration freezes nothing
+   * - lock
+     - PASS
+     - 2 of 2 items passed
+   * - size
+     - PASS
+     - 2 of 2 items passed
+   * - design
+     - PASS
+     - 14 of 14 items passed
+   * - structure
+     - PASS
+     - 7 of 7 items passed
+   * - antenna
+     - N/A
+     - the kit has no antenna rules
+   * - bench
+     - PASS
+     - 14 of 14 items passed
+   * - coverage
+     - PASS
+     - 3 of 3 items passed
+   * - placement
+     - PASS
+     - 4 of 4 items passed
+   * - equiv
+     - PASS
+     - 6 of 6 items passed
+   * - gatesim
+     - PASS
+     - 20 of 20 items passed
+   * - crossings
+     - PASS
+     - 8 of 8 items passed
+   * - mutants
+     - PASS
+     - 2 of 2 items passed
+   * - rtl
+     - PASS
+     - 6 of 6 items passed
+   * - lvs
+     - FAIL
+     - 6 of 7 items passed
+   * - drc
+     - FAIL
+     - 3 of 13 items passed
+   * - electrical
+     - FAIL
+     - 7 of 13 items passed
+   * - parasitics
+     - PASS
+     - 3 of 3 items passed
+   * - slack
+     - FAIL
+     - 37 of 42 items passed
+   * - corners
+     - PASS
+     - 11 of 11 items passed
+   * - exceptions
+     - PASS
+     - 3 of 3 items passed
+   * - clocks
+     - FAIL
+     - 9 of 13 items passed
+   * - constrained
+     - PASS
+     - 19 of 19 items passed
+   * - sdc
+     - PASS
+     - 23 of 23 items passed
+   * - grid
+     - PASS
+     - 7 of 7 items passed
+   * - power
+     - PASS
+     - 4 of 4 items passed
+   * - macros
+     - PASS
+     - 7 of 7 items passed
+   * - ir
+     - PASS
+     - 2 of 2 items passed
+
+The function and logic checks passed as on the scratch copy of section 13.
+The misses all follow from the routing that was stopped after iteration 5
+and from the missing post-route repair:
+
+- Setup at SS misses by 135.4 ps on 1,185 of 66,291 endpoints (TNS
+  -42.5 ns), the figure of the finish stage's own timing. Hold in ``func``
+  misses by 8.5 ps at FF on 6 endpoints of the weight quantiser.
+- Hold in ``shift`` misses at ``scan_in[12]`` by 67.0 ps at SS, on the path
+  to the first ``hclk`` flip-flop of its chain, which also carries the
+  ``func`` bound of 1,250 ps (section 10). The port's hold buffers cannot
+  meet both while the ``hclk`` segment starts the chain.
+- 1,408 pins miss the 150 ps transition at SS (337 at TT, 320 at FF), the
+  same pins in both modes.
+- LVS finds 156 shorts, VDD to VSS among them, where routed signal wires
+  touch both rails. The router left 949 shorts.
+- Sign-off's DRC finds 154 markers in 10 rules that a stock block does not
+  break, all over the matcher (x 195 to 241 um, y 110 to 135 um), where the
+  router left most of its violations.
+
+The power grid passes sign-off's grid check, and the static drop is 0.79%
+on VDD and 0.62% on VSS, fed over the 54 M9 pin shapes of each net, with
+the SRAMs' power only as their Liberty states it, so the drop is an
+estimate. Each miss stands in ``signoff/pending`` with its figure. The
+excerpt of the run is in runs/excerpts/signoff_run9.txt.
+
+17. Next pass
+=============
+
+- A post-route repair as a scripted stage on the routed database: the
+  transitions and setup at SS and hold at FF repaired on extracted
+  parasitics, then incremental global and detailed routing of the nets
+  that changed. Setup lost 123 ps from global routing to extraction, most
+  of it in chains of placement buffers on long routed wires.
+- M2 over the matcher is to be relieved at placement, so that global
+  routing can hold back the kit's 0.25 of the horizontal layers again and
+  the router converges. Every DRC marker that a stock block does not have
+  lies there.
+- 2,642 of the 5,309 clock nets above the leaves carry wire off M6 and M7
+  beyond pin access (15% of their wire), spread over M2 to M5. Nearly half
+  of that wire is on the root nets of gated subtrees, a quarter on the
+  outputs of clock gates and a fifth on the level nets of ``core_clk``
+  (runs/excerpts/clock_layers_run9.txt). Global routing is to be checked
+  for the clock layer range on each such net before detailed routing.
+- The ``hclk`` segment moves between two ``core_clk`` segments of its
+  chain (section 10), which ends the shift hold miss at ``scan_in[12]``.
+- 12 clock nets miss the 80 ps transition at SS, up to 161.5 ps, on the
+  readers' lane clocks.
