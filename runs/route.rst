@@ -600,15 +600,13 @@ M9 straps as outlines.
 16. Sign-off of run 9
 =====================
 
-``signoff run signoff/sch_plane.toml -j 8 --record``, every check in both
-modes at SS, TT and FF, was started on the routed database and GDS of run
-9, from commit ``7799907``, at 18:02. By 20:55 every check had ended but
-``routing``, which was still checking tiles of the layout one after
-another, and the project checks ``levels``, ``goals``, ``faults`` and
-``record``, which had not reported.
-The run was left going, so its verdict, the routing check's figures and
-the record (runs/signoff.csv) are not part of this record. The checks that
-ended, and their results:
+``signoff run signoff/sch_plane.toml -j 8 --record`` ran in full on the
+routed database and GDS of run 9, from commit ``7799907``, in both modes at
+SS, TT and FF. It took 2 hours 59 minutes and ended with ``SIGNOFF FAIL``:
+22 checks passed, and ``routing``, ``drc``, ``lvs``, ``slack``, ``clocks``
+and ``electrical`` failed. No miss was counted as open, since
+``signoff/pending`` was written while the run went on; it now lists every
+miss. The run's 19 main figures are recorded in runs/signoff.csv. The checks and their results:
 
 .. list-table::
    :header-rows: 1
@@ -704,6 +702,21 @@ ended, and their results:
    * - ir
      - PASS
      - 2 of 2 items passed
+   * - routing
+     - FAIL
+     - 4 of 32 items passed
+   * - levels
+     - N/A
+     - no macro is a hardened block with a gds and no netlist
+   * - goals
+     - PASS
+     - 3 of 3 items passed
+   * - faults
+     - N/A
+     - no [[fault]] is listed for this run
+   * - record
+     - N/A
+     - 19 figures were written to runs/signoff.csv, not compared
 
 The function and logic checks passed as on the scratch copy of section 13.
 The misses all follow from the routing that was stopped after iteration 5
@@ -722,7 +735,8 @@ and from the missing post-route repair:
   touch both rails. The router left 949 shorts.
 - Sign-off's DRC finds 154 markers in 10 rules that a stock block does not
   break, all over the matcher (x 195 to 241 um, y 110 to 135 um), where the
-  router left most of its violations.
+  router left most of its violations. Its routing check finds 3,077 rule
+  markers and 852 shorts between nets, the router's own violations.
 
 The power grid passes sign-off's grid check, and the static drop is 0.79%
 on VDD and 0.62% on VSS, fed over the 54 M9 pin shapes of each net, with

@@ -18,7 +18,7 @@ and the mutants and coverage from `make test`. The placement figures are
 from run 3 (`make place_report`: SS, graded, ideal clocks) with the flow of
 commit `542f963`, on the 16-engine netlist, and were given again to the
 tenth of a picosecond by runs 8 and 9. The figures after placement are
-from run 9, with the flow of commit `d255e83`, and its sign-off run
+from run 9, with the flow of commit `d255e83`, and its full sign-off run
 (`signoff run signoff/sch_plane.toml --record`, runs/route.rst, section 16).
 
 | Target | Specification | Measured | Run |
@@ -57,8 +57,8 @@ from run 9, with the flow of commit `d255e83`, and its sign-off run
 The block is not signed off. It is specified, modelled and tested at full
 size, and run 9 took the 16-engine netlist of the frozen RTL from synthesis
 to a routed, filled and streamed layout on the 392 x 245 um outline, and
-through the sign-off command, whose routing and record checks had not ended
-when this record was written (runs/route.rst, sections 15 and 16).
+through the sign-off command in full, which gave `SIGNOFF FAIL` with 22
+checks passed (runs/route.rst, sections 15 and 16).
 Placement, the tree, both hold repairs and global routing gave run 8's
 figures again, with no overflow and setup 12.6 ps short at SS on routed
 estimates. The detailed router was stopped after iteration 5 with 3,107
