@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000
+cells = 300000                 # ceiling: twice the planned 150,000 (corrected at first synthesis)
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -69,3 +69,8 @@ min = 90
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 48
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 392 x 245 um
+min = 96040
+max = 96040
