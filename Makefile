@@ -71,6 +71,22 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 	cp $(ORFS_WORK)/reports/asap7/sch_plane/be$(BID_ENGINES)/synth_stat.txt $(BUILD)/synth_stat.txt
 	@grep -m1 "cells$$" $(BUILD)/synth_stat.txt || true
 
+# Cells by unit. Flat synthesis leaves the logic cells unnamed, so a
+# hierarchical synthesis of the same RTL and settings is counted instead.
+# It keeps every module, so it lacks the optimisation across unit borders.
+UNITS_RESULTS := $(ORFS_WORK)/results/asap7/sch_plane/units
+
+.PHONY: synth_units
+synth_units:
+	@mkdir -p $(LOGS)
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth > /dev/null
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth \
+	    > $(LOGS)/synth_units.log 2>&1 || { tail -5 $(LOGS)/synth_units.log; exit 1; }
+	UNITS_NETLIST=$(UNITS_RESULTS)/1_2_yosys.v UNITS_REPORT=$(BUILD)/synth_units.txt \
+	    yosys -q -c $(SCRIPTS)/unit_cells.tcl > $(LOGS)/unit_cells.log 2>&1 \
+	    || { tail -5 $(LOGS)/unit_cells.log; exit 1; }
+	@cat $(BUILD)/synth_units.txt
+
 # ===========================================================================
 # Layout stages
 # ===========================================================================
@@ -93,7 +109,7 @@ $(eval $(call layout_stage,floorplan,floorplan.tcl,synth,Floorplan Pins,synth.v)
 $(eval $(call layout_stage,pdn,pdn.tcl,floorplan,Power_grid,floorplan.odb,$(SCRIPTS)/m8_mesh.tcl))
 $(eval $(call layout_stage,tapcell,tapcell.tcl,pdn,Tap_cells,pdn.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap.tcl,tapcell,Scan,tapcell.odb))
-$(eval $(call layout_stage,global_place,global_place.tcl,scan_swap,Placement,scan_swap.odb))
+$(eval $(call layout_stage,global_place,global_place.tcl,scan_swap,Placement Routing_capacity,scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,scan_stitch.tcl,global_place,Scan,global_place.odb))
 $(eval $(call layout_stage,detail_place,detail_place.tcl,scan_stitch,Placement,scan_stitch.odb))
 
@@ -106,7 +122,7 @@ TREE_COMMON := $(SCRIPTS)/corners.tcl flow/sdc/sch_plane_shift.sdc
 
 $(eval $(call layout_stage,clock_tree,clock_tree.tcl,detail_place,Clock_tree Repair Scan,detail_place.odb,$(TREE_COMMON)))
 $(eval $(call layout_stage,shift_repair,shift_repair.tcl,clock_tree,Repair Legalization,clock_tree.odb,$(TREE_COMMON)))
-$(eval $(call layout_stage,global_route,global_route.tcl,shift_repair,Repair Routing Legalization,shift_repair.odb,$(TREE_COMMON)))
+$(eval $(call layout_stage,global_route,global_route.tcl,shift_repair,Repair Routing Routing_capacity Legalization,shift_repair.odb,$(TREE_COMMON)))
 $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing Detailed_routing,global_route.odb,$(TREE_COMMON)))
 
 .PHONY: route

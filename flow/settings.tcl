@@ -91,7 +91,10 @@ set scan_enable_group    32
 # Placement
 # ===========================================================================
 
-set place_density        0.62
+# Run 9 packed the pairwise bid arbiter to 0.62 and detailed routing did
+# not converge over it, so the cells get room and the placer's congestion
+# pass sees the same capacity as global routing.
+set place_density        0.55
 set port_buffer          BUFx4_ASAP7_75t_L
 
 # ===========================================================================
@@ -126,11 +129,17 @@ set scan_hold_rounds       4
 
 set clock_bottom_layer     M6
 set clock_top_layer        M7
-# Capacity held back from global routing on each layer. The horizontal
-# layers carry the overflow over the matcher, so they keep less back.
-set route_adjustment_horizontal 0.15
-set route_adjustment_vertical   0.25
 set route_congestion_iterations 12
+
+# ===========================================================================
+# Routing capacity
+# ===========================================================================
+
+# Capacity held back on each layer, in global routing and in the placer's
+# congestion pass. M2 keeps more than the kit's 0.25 back, because half of
+# run 9's detailed-routing violations were M2 shorts in pin access.
+set route_adjustment_m2         0.30
+set route_adjustment_upper      0.25
 
 # ===========================================================================
 # Finish

@@ -64,6 +64,11 @@ foreach inst [$block getInsts] {
 # Placement
 # ===========================================================================
 
+# The congestion pass estimates with the capacity that global routing
+# will have, so it spreads the cells where routing will crowd.
+set_global_routing_layer_adjustment M2 $route_adjustment_m2
+set_global_routing_layer_adjustment M3-M7 $route_adjustment_upper
+
 # CI places for the structural checks alone, without the timing-driven
 # passes that take most of an hour at this size.
 if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) eq "quick"} {

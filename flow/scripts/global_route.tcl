@@ -18,12 +18,8 @@ file mkdir $reports
 # trunks above the leaf buffers go on M6 and M7 and the leaves stay free.
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                    -clock  $clock_bottom_layer-$clock_top_layer
-foreach layer {M2 M4 M6} {
-    set_global_routing_layer_adjustment $layer $route_adjustment_horizontal
-}
-foreach layer {M3 M5 M7} {
-    set_global_routing_layer_adjustment $layer $route_adjustment_vertical
-}
+set_global_routing_layer_adjustment M2 $route_adjustment_m2
+set_global_routing_layer_adjustment M3-M7 $route_adjustment_upper
 
 # The tree builder gives the root net of every subtree a rule of double
 # spacing. Confined to M6 and M7, the 1,938 such nets put up to 589 tracks
