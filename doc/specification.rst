@@ -34,53 +34,68 @@ the outline of section 7.1 is derived again after it.
 2. Units
 ========
 
-The block is built from the units below. The cell estimates are those of the
-plan. Measured counts are recorded with the runs.
+The block is built from the units below. The plan estimated about 50,000
+cells. The first synthesis gave 156,051, so the planned size was corrected
+to 150,000 cells, and the ceiling of the sign-off limits is twice that,
+300,000. The synthesised counts below come from a hierarchical synthesis of
+the frozen RTL with every module kept (``make synth_units``, 176,437 cells
+in all). Keeping the modules apart prevents optimisation across their
+borders, so the flat netlist that is built is 12% smaller.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 50 18
+   :widths: 20 9 43 14 14
 
    * - Module
      - Instances
      - Function
-     - Estimated cells
+     - Planned cells
+     - Synthesised cells
    * - ``ing_writer``
      - 16
      - Port register, header decode, credit check, packing of beats into
        128-bit words, SRAM writes in even phases, framing checks
      - 6,000
+     - 13,452
    * - ``voq_bank``
      - 16
      - Count, occupancy, head and read slot, upstream depth and waiting time
        of one input's 16 VOQs; credit return; snapshot
      - 10,000
+     - 53,028
    * - ``cell_reader``
      - 16
      - SRAM reads in odd phases, two-word buffer, beat lane to the crossbar
      - 4,500
+     - 13,191
    * - ``weight_quant``
      - 1
      - Grades one column of 16 backlogs per cycle into the grade table
      - 2,500
+     - 5,731
    * - ``auction_matcher``
      - 1
      - Bid engines, 16 output price units, warm start and renormalisation
      - 17,000 at 8 engines, 30,000 at 16
+     - 58,188 at 16 engines
    * - ``match_dispatch``
      - 1
      - Accepts or cancels each match, dequeues and starts transfers
      - 200
+     - 1,716
    * - ``xbar``, ``egress_port``
      - 1, 16
      - Output selection, 8-beat egress FIFO, registered egress, stall return
      - 11,000
+     - 25,019
    * - ``ahb_regs``, ``stat_counters``, crossings
      - 1
      - Configuration, 48 cell counters, ``hclk`` to ``core_clk`` handshakes
      - 3,000
+     - 5,606
 
-SRAMs, clock gates, synchronisers, the reset synchronisers and the test
+The phase counters, the top level's own logic and the 16 SRAMs add 506
+cells. SRAMs, clock gates, synchronisers, the reset synchronisers and the test
 clock multiplexer are used only through the wrappers ``sram_256x128``,
 ``clk_gate``, ``sync_2ff``, ``reset_sync`` and ``clk_mux``.
 

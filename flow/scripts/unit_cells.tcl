@@ -16,47 +16,43 @@ yosys read_liberty -lib [file join $lib_dir fakeram_256x128.lib]
 
 yosys read_verilog $::env(UNITS_NETLIST)
 yosys hierarchy -check -top sch_plane
-yosys flatten
 
-# Flattening names each cell by its instance path, so a unit is the first
-# instance name after any generate scope (g_input[3].u_writer is u_writer).
+# Hierarchical synthesis names each module copy by its instance path
+# (bid_engine$sch_plane.u_matcher.g_engine[3].u_engine). A unit is the
+# first instance name after any generate scope, so g_input[3].u_writer
+# counts as u_writer.
+proc unit_of {module} {
+    if {![regexp {\$sch_plane\.(.*)$} $module -> path]} {
+        return top
+    }
+    foreach part [split $path .] {
+        if {[string match g_* $part]} continue
+        return [regsub {\[[0-9]+\]$} $part {}]
+    }
+    return top
+}
+
+proc count_cells {listing pattern} {
+    yosys tee -q -o $listing select -list {*}$pattern
+    set counts [dict create]
+    set fp [open $listing]
+    while {[gets $fp line] >= 0} {
+        if {![regexp {^\\?([^/]+)/} $line -> module]} {
+            error "unit_cells: line not understood: $line"
+        }
+        dict incr counts [unit_of $module]
+    }
+    close $fp
+    return $counts
+}
+
 set listing [file join [file dirname $::env(UNITS_REPORT)] unit_cells_list.txt]
-yosys tee -q -o $listing select -list t:*
-
-set counts [dict create]
-set flops  [dict create]
-set total  0
-set fp [open $listing]
-while {[gets $fp line] >= 0} {
-    if {![regexp {^sch_plane/(.+)$} $line -> name]} continue
-    set name [string trimleft $name "\\"]
-    set path [split $name .]
-    set unit top
-    foreach part [lrange $path 0 end-1] {
-        if {[string match g_* $part]} continue
-        set unit [regsub {\[[0-9]+\]$} $part {}]
-        break
-    }
-    dict incr counts $unit
-    incr total
+set counts  [count_cells $listing {t:*_ASAP7_75t_* t:fakeram*}]
+set flops   [count_cells $listing {t:DFF*_ASAP7_75t_* t:SDF*_ASAP7_75t_*}]
+set total   0
+dict for {unit count} $counts {
+    incr total $count
 }
-close $fp
-
-# Flip-flops of each unit, by cell type
-yosys tee -q -o $listing select -list t:DFF* t:SDF* t:ASYNC_DFF*
-set fp [open $listing]
-while {[gets $fp line] >= 0} {
-    if {![regexp {^sch_plane/(.+)$} $line -> name]} continue
-    set path [split [string trimleft $name "\\"] .]
-    set unit top
-    foreach part [lrange $path 0 end-1] {
-        if {[string match g_* $part]} continue
-        set unit [regsub {\[[0-9]+\]$} $part {}]
-        break
-    }
-    dict incr flops $unit
-}
-close $fp
 
 if {$total == 0} {
     error "no cells found in $::env(UNITS_NETLIST)"
