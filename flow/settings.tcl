@@ -107,6 +107,8 @@ set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_balance_buffer   BUFx4_ASAP7_75t_L
 set clock_balance_stages   4
+# Longest extent of a leaf net's sinks before its buffer is cloned, um
+set clock_leaf_span        45
 
 # ===========================================================================
 # Repair

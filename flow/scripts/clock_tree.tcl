@@ -52,6 +52,90 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ===========================================================================
+# Long leaf nets
+# ===========================================================================
+
+# The builder stops a small gated tree at 15 sinks a leaf, however far they
+# lie apart. In run 9 the lane clock of reader 2 had 8 sinks over 169 um,
+# routed on the leaf layers at 161 ps of transition. The buffer of such a
+# leaf net, or of a net of clock gates, is cloned, each copy driving the
+# sinks of one stretch of the net from its centre, so that the sinks keep
+# their number of buffers in the clock path.
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lassign [$term getAvgXY] found x y
+            lappend sinks [list $term $x $y]
+        }
+    }
+    return $sinks
+}
+
+set span_limit [to_dbu $clock_leaf_span]
+set cloned 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 3} continue
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set sinks [leaf_sinks $net]
+    set end_sinks 0
+    foreach sink $sinks {
+        if {![string match {BUF*} [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+            incr end_sinks
+        }
+    }
+    if {$end_sinks == 0} continue
+    set box [$net getTermBBox]
+    set span [expr {max([$box dx], [$box dy])}]
+    if {$span <= $span_limit} continue
+
+    set axis  [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set parts [expr {int(ceil(double($span) / $span_limit))}]
+    set size  [expr {int(ceil(double([llength $sinks]) / $parts))}]
+    set input [[$driver findITerm A] getNet]
+    for {set part 1} {$part < $parts} {incr part} {
+        set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        if {![llength $group]} break
+        set name   clock_leaf_$cloned
+        set clone  [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$clone findITerm A] connect $input
+        [$clone findITerm Y] connect $output
+        set x 0
+        set y 0
+        foreach sink $group {
+            lassign $sink term sink_x sink_y
+            $term disconnect
+            $term connect $output
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+        }
+        $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+        incr cloned
+    }
+
+    # The original keeps the first stretch, and moves to its centre.
+    set x 0
+    set y 0
+    set kept [lrange $sinks 0 [expr {$size - 1}]]
+    foreach sink $kept {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+    }
+    $driver setLocation [expr {$x / [llength $kept]}] [expr {$y / [llength $kept]}]
+}
+puts "leaf buffers cloned on long leaf nets: $cloned"
+
+# ===========================================================================
 # SRAM clocks on the register tree
 # ===========================================================================
 
