@@ -120,9 +120,9 @@ place: detail_place
 # reads the shift SDC.
 TREE_COMMON := $(SCRIPTS)/corners.tcl flow/sdc/sch_plane_shift.sdc
 
-$(eval $(call layout_stage,clock_tree,clock_tree.tcl,detail_place,Clock_tree Repair Scan,detail_place.odb,$(TREE_COMMON)))
-$(eval $(call layout_stage,shift_repair,shift_repair.tcl,clock_tree,Repair Legalization,clock_tree.odb,$(TREE_COMMON)))
-$(eval $(call layout_stage,global_route,global_route.tcl,shift_repair,Repair Routing Routing_capacity Legalization,shift_repair.odb,$(TREE_COMMON)))
+$(eval $(call layout_stage,clock_tree,clock_tree.tcl,detail_place,Clock_tree Wire_parasitics Repair Scan,detail_place.odb,$(TREE_COMMON)))
+$(eval $(call layout_stage,shift_repair,shift_repair.tcl,clock_tree,Wire_parasitics Repair Legalization,clock_tree.odb,$(TREE_COMMON)))
+$(eval $(call layout_stage,global_route,global_route.tcl,shift_repair,Wire_parasitics Repair Routing Routing_capacity Legalization,shift_repair.odb,$(TREE_COMMON)))
 $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing Detailed_routing,global_route.odb,$(TREE_COMMON)))
 
 .PHONY: route
@@ -373,6 +373,19 @@ check_outline_broken: $(BUILD)/scan_swap.odb
 	    > $(LOGS)/check_outline_broken.log 2>&1; test $$? -eq 1
 	grep "^outline FAIL" $(LOGS)/check_outline_broken.log
 	@echo "derive_outline failed on the broken settings, as it must"
+
+# Wire estimate against extraction, per layer and per net
+.PHONY: correlate
+correlate: $(FINAL)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	openroad -python -no_splash -exit $(SCRIPTS)/correlate_rc.py $(FINAL)/6_final.odb $(FINAL)/6_final.spef \
+	    $(BUILD)/reports/correlation_layers.txt 7 > $(LOGS)/correlate_rc.log 2>&1 \
+	    || { tail -5 $(LOGS)/correlate_rc.log; exit 1; }
+	CORRELATE_DATABASE=$(BUILD)/global_route.odb CORRELATE_SPEF=$(FINAL)/6_final.spef \
+	    CORRELATE_REPORT=$(BUILD)/reports/correlation_nets.txt \
+	    $(OPENROAD) $(SCRIPTS)/correlate_estimate.tcl > $(LOGS)/correlate_estimate.log 2>&1 \
+	    || { tail -5 $(LOGS)/correlate_estimate.log; exit 1; }
+	@cat $(BUILD)/reports/correlation_layers.txt
 
 .PHONY: clean_layout
 clean_layout:

@@ -111,6 +111,14 @@ set clock_balance_stages   4
 set clock_leaf_span        45
 
 # ===========================================================================
+# Wire parasitics
+# ===========================================================================
+
+# Layer resistance fitted on the extracted wires of run 9, kohm per um, for
+# the layers where the kit's estimate is more than 5% high
+set layer_resistance       {M2 0.0297 M3 0.0313 M4 0.0180}
+
+# ===========================================================================
 # Repair
 # ===========================================================================
 

@@ -45,6 +45,25 @@ proc read_libraries {} {
 }
 
 # ===========================================================================
+# Wire parasitics
+# ===========================================================================
+
+# The kit's resistance of M2 to M4 is replaced by the one fitted on the
+# extracted wires of run 9 (runs/correlation.rst). Capacitance keeps the
+# kit's values, whose global-route estimate matched extraction in sum on
+# nets above 3 fF.
+proc set_layers {} {
+    global platform_dir signal_bottom_layer signal_top_layer layer_resistance
+    source [file join $platform_dir setRC.tcl]
+    foreach {layer resistance} $layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+    set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
+                       -clock  $signal_bottom_layer-$signal_top_layer
+    set_wire_rc -clock -layer M5
+}
+
+# ===========================================================================
 # Constraints
 # ===========================================================================
 

@@ -42,8 +42,10 @@ for {set index 0} {$index < [llength $names]} {incr index 7} {
 }
 
 proc wire_cap {name} {
-    set text [with_output_to_variable report { report_net -digits 4 [get_nets $name] }]
-    if {![regexp {Wire capacitance:\s+([0-9.eE+-]+)} $text -> cap]} {
+    sta::redirect_string_begin
+    report_net -digits 4 $name
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance:\s+([0-9.]+(?:[eE][+-]?[0-9]+)?)} $text -> cap]} {
         error "correlate_estimate: no wire capacitance for $name"
     }
     return $cap
