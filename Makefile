@@ -426,9 +426,14 @@ signoff: views
 	exit $$status
 
 # CI places without the timing-driven passes (PLACE_MODE=quick), which is
-# enough for the constraint, macro, supply, floorplan and scan checks.
-.PHONY: ci
-ci: test
+# enough for the constraint, macro, supply, floorplan and scan checks. The
+# function checks and the layout run side by side, since neither reads the
+# other's results, and either failing fails CI.
+.PHONY: ci ci_layout
+ci:
+	$(MAKE) --no-print-directory -j 2 test ci_layout
+
+ci_layout:
 	$(MAKE) --no-print-directory PLACE_MODE=quick detail_place
 	$(SIGNOFF) --early $(BUILD)/detail_place.odb --out build/signoff/early
 	$(MAKE) --no-print-directory PLACE_MODE=quick check_floorplan check_floorplan_broken
