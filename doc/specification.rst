@@ -382,14 +382,23 @@ one clock at 100 MHz. The ``reset_sync`` outputs follow their reset inputs
 and their own flip-flops stay out of the chains.
 
 Scan uses 16 chains, balanced to within one flip-flop and stitched by
-location after global placement. After the clock tree, the ``core_clk``
-flip-flops of each chain are reordered along the tree, so that neighbours
-in a chain share a leaf of the clock and keep their shift hold without
-delay cells. The ``hclk`` flip-flops form one contiguous
-segment, with a lockup latch (DLLx1) at each change between the
-``core_clk`` tree and the ``clk_mux`` branch, because that branch arrives
-about 75 ps late at FF. No chain ends on the first stage of a synchroniser.
-Hold is repaired and signed off in both modes.
+location after global placement. The ``hclk`` flip-flops form one
+contiguous segment inside one chain, between two runs of ``core_clk``
+flip-flops, so every chain starts and ends on ``core_clk`` and no
+``scan_in`` port drives an ``hclk`` flip-flop. A lockup latch (DLLx1) sits
+at each of the two changes between the ``core_clk`` tree and the
+``clk_mux`` branch, because that branch arrives about 75 ps late at FF.
+Each latch is clocked by the flip-flop before it and is transparent while
+that clock is low, so it passes new data at the falling edge and holds the
+shifted bit for half a cycle after the rising edge.
+
+After the clock tree, the ``core_clk`` flip-flops of each chain are
+reordered along the tree, so that neighbours in a chain share a leaf of
+the clock and keep their shift hold without delay cells. The runs before
+and after the ``hclk`` segment are reordered separately, and the
+flip-flop that clocks the first latch keeps its place. No chain ends on
+the first stage of a synchroniser. Hold is repaired and signed off in
+both modes.
 
 7. Floorplan
 ============

@@ -211,7 +211,7 @@ puts "free sinks behind balance chains: $moved in $group groups"
 # The chains were stitched by location before the tree. Neighbours on
 # different branches keep only their common clock path against the grade,
 # which left about 20,000 scan inputs below the hold margin. Each chain now
-# keeps its flops, its ends and its hclk segment with the lockup latch,
+# keeps its flops, its ends and its hclk segment with the lockup latches,
 # and its core_clk flops are put in the order in which a depth-first walk
 # of the tree reaches their clock nets, flops on one net in their order by
 # location. Neighbours then share a leaf net, or the nearest branch that
@@ -316,6 +316,24 @@ proc remove_idle_buffer {net} {
     }
 }
 
+# Flops by the rank of their clock net in the walk. lsort is a merge sort,
+# so flops of one clock net keep their order.
+proc tree_sort {elements} {
+    global order unreached
+    set keyed {}
+    foreach element $elements {
+        set clock [[$element findITerm CLK] getNet]
+        if {[dict exists $order [$clock getName]]} {
+            set rank [dict get $order [$clock getName]]
+        } else {
+            set rank [dict size $order]
+            incr unreached
+        }
+        lappend keyed [list $element $rank]
+    }
+    return [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
+}
+
 set order [tree_order [list [[$block findBTerm core_clk] getNet] [[$block findBTerm hclk] getNet]]]
 set listing [open [file join $build_dir scan_chains_tree.txt] w]
 set relinked  0
@@ -332,35 +350,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set entry [[chain_input [lindex $elements 0]] getNet]
 
-    # The hclk segment and its lockup latch stay at the head of the chain.
-    set fixed 0
-    foreach element $elements {
-        incr fixed
-        if {[[$element getMaster] getName] eq $scan_lockup_master} {
-            set head $fixed
-        }
+    # The hclk segment, its lockup latches and the core_clk flop that clocks
+    # the first latch keep their places. The core_clk flops before and
+    # after them are put in tree order, each run on its own.
+    set latches [lsearch -all -exact [lmap element $elements {[$element getMaster] getName}] $scan_lockup_master]
+    if {[llength $latches]} {
+        set fixed_first [expr {max(0, [lindex $latches 0] - 1)}]
+        set fixed_last  [lindex $latches end]
+    } else {
+        set fixed_first [llength $elements]
+        set fixed_last  [expr {[llength $elements] - 1}]
     }
-    if {![info exists head]} {
-        set head 0
-    }
-    set keyed {}
-    set index 0
-    foreach element [lrange $elements $head end] {
-        set clock [[$element findITerm CLK] getNet]
-        if {[dict exists $order [$clock getName]]} {
-            set rank [dict get $order [$clock getName]]
-        } else {
-            set rank [dict size $order]
-            incr unreached
-        }
-        lappend keyed [list $element $rank $index]
-        incr index
-    }
-    # lsort is a merge sort, so flops of one clock net keep their order.
-    set keyed [lsort -integer -index 2 $keyed]
-    set keyed [lsort -integer -index 1 $keyed]
-    set ordered [concat [lrange $elements 0 [expr {$head - 1}]] [lmap item $keyed {lindex $item 0}]]
-    unset head
+    set ordered [concat \
+        [tree_sort [lrange $elements 0 [expr {$fixed_first - 1}]]] \
+        [lrange $elements $fixed_first $fixed_last] \
+        [tree_sort [lrange $elements [expr {$fixed_last + 1}] end]]]
 
     # A chain must not end on the first stage of a synchroniser.
     set last [lindex $ordered end]

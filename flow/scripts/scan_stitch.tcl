@@ -49,10 +49,7 @@ puts "scan: $total flops, [llength $ahb_flops] on hclk, chains of $base to [expr
 
 # Core flops are cut into strips from west to east, one strip a chain. Each
 # chain runs north up the west half of its strip and back south down the
-# east half, so that it starts and ends near the south pins. The hclk flops
-# form one segment at the start of the chain whose strip holds their centre.
-# There, no functional path crosses from an hclk flop to the chain's end, so
-# scan_out keeps a single clock.
+# east half, so that it starts and ends near the south pins.
 set core_flops [lsort -integer -index 1 $core_flops]
 
 set ahb_x 0
@@ -71,8 +68,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         break
     }
 }
-if {[llength $ahb_flops] > [lindex $lengths $host]} {
-    error "the hclk segment of [llength $ahb_flops] flops is longer than a chain"
+if {[llength $ahb_flops] + 2 > [lindex $lengths $host]} {
+    error "the hclk segment of [llength $ahb_flops] flops does not fit inside a chain"
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}
 }
 
 set chains {}
@@ -88,21 +89,41 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set half  [expr {[llength $strip] / 2}]
     set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set order [lmap entry [concat $north $south] {lindex $entry 0}]
-    if {$chain == $host} {
-        set order [concat [lmap entry [lsort -integer -index 1 $ahb_flops] {lindex $entry 0}] $order]
-    }
+    set order [concat $north $south]
 
     # A chain must not end on the first stage of a synchroniser, whose
     # output would reach scan_out. The last other flop takes its place.
-    set last [lindex $order end]
-    if {[string match *first_stage* [$last getName]]} {
+    if {[string match *first_stage* [[lindex $order end 0] getName]]} {
         for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-            if {![string match *first_stage* [[lindex $order $index] getName]]} break
+            if {![string match *first_stage* [[lindex $order $index 0] getName]]} break
         }
         set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
-    lappend chains $order
+
+    # The hclk flops go in as one segment between two core_clk flops, at
+    # the gap where they add the least wire. A segment at the head of the
+    # chain put scan_in on an hclk flop, whose shift hold needs buffers
+    # that its functional bound can't take.
+    if {$chain == $host} {
+        set segment [lsort -integer -index 1 $ahb_flops]
+        set best    ""
+        for {set index 1} {$index < [llength $order]} {incr index} {
+            set before [lindex $order [expr {$index - 1}]]
+            set after  [lindex $order $index]
+            foreach candidate [list $segment [lreverse $segment]] {
+                set added [expr {[distance $before [lindex $candidate 0]] + [distance [lindex $candidate end] $after]
+                                 - [distance $before $after]}]
+                if {$best eq "" || $added < $best} {
+                    set best   $added
+                    set gap    $index
+                    set chosen $candidate
+                }
+            }
+        }
+        set order [linsert $order $gap {*}$chosen]
+        puts "chain $chain: hclk segment after flop $gap of [expr {[llength $order] - [llength $ahb_flops]}]"
+    }
+    lappend chains [lmap entry $order {lindex $entry 0}]
 }
 
 # ===========================================================================
@@ -131,9 +152,11 @@ proc output_net {inst pin} {
     return $net
 }
 
-# A lockup latch at each change of clock branch is clocked with the flop
-# before it. It holds the data for half a cycle, which covers the late
-# arrival of the clk_mux branch in shift.
+# A lockup latch at each change of clock branch takes the clock of the flop
+# before it. DLLx1 is open while its clock is low, so the launching flop's
+# new data passes only at the falling edge, half a cycle after the rising
+# edge on which the flops shift. That covers the late arrival of the
+# clk_mux branch after a core_clk flop.
 set lockup_master [$db findMaster $scan_lockup_master]
 set listing [open [file join $build_dir scan_chains.txt] w]
 
