@@ -110,7 +110,7 @@ $(eval $(call layout_stage,pdn,pdn.tcl,floorplan,Power_grid,floorplan.odb,$(SCRI
 $(eval $(call layout_stage,tapcell,tapcell.tcl,pdn,Tap_cells,pdn.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap.tcl,tapcell,Scan,tapcell.odb))
 $(eval $(call layout_stage,global_place,global_place.tcl,scan_swap,Placement Routing_capacity,scan_swap.odb))
-$(eval $(call layout_stage,scan_stitch,scan_stitch.tcl,global_place,Scan,global_place.odb))
+$(eval $(call layout_stage,scan_stitch,scan_stitch.tcl,global_place,Scan Scan_stitch,global_place.odb))
 $(eval $(call layout_stage,detail_place,detail_place.tcl,scan_stitch,Placement,scan_stitch.odb))
 
 .PHONY: place

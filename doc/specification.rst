@@ -392,6 +392,12 @@ Each latch is clocked by the flip-flop before it and is transparent while
 that clock is low, so it passes new data at the falling edge and holds the
 shifted bit for half a cycle after the rising edge.
 
+``scan_en`` reaches the SE pins of the scan flip-flops and clock gates
+through a buffer tree built with the chains. Each leaf buffer (BUFx8)
+drives a cluster of up to 24 SE pins within 20 um, each branch buffer
+(BUFx12f) a cluster of up to 16 leaves within 60 um, and the port buffer
+drives the branches.
+
 After the clock tree, the ``core_clk`` flip-flops of each chain are
 reordered along the tree, so that neighbours in a chain share a leaf of
 the clock and keep their shift hold without delay cells. The runs before

@@ -88,6 +88,20 @@ set scan_buffer          BUFx4_ASAP7_75t_L
 set scan_enable_group    32
 
 # ===========================================================================
+# Scan stitch
+# ===========================================================================
+
+# Scan enable tree. A leaf drives up to 24 SE pins (25 fF) and about 80 um
+# of wire within a 20 um box, some 40 fF, which BUFx8 passes in about 70 ps
+# at SS. A branch drives up to 16 leaves within 60 um.
+set scan_enable_leaf_master      BUFx8_ASAP7_75t_L
+set scan_enable_leaf_loads       24
+set scan_enable_leaf_extent      20.0
+set scan_enable_branch_master    BUFx12f_ASAP7_75t_L
+set scan_enable_branch_loads     16
+set scan_enable_branch_extent    60.0
+
+# ===========================================================================
 # Placement
 # ===========================================================================
 

@@ -202,44 +202,70 @@ close $listing
 # Scan enable tree
 # ===========================================================================
 
-# scan_en reaches every scan flop, too many loads for the repair to buffer
-# in reasonable time. It is fanned out along the chains instead: a buffer
-# for each chain, driving one buffer for each group of neighbouring flops.
-set buffer_master [$db findMaster $scan_buffer]
-set scan_enable   [port_net scan_en]
+# scan_en reaches every scan flop and clock gate. The repair in detail_place
+# left long nets to the gates' SE pins (run 9, 251 gates and 386 flops over
+# the 150 ps limit after routing), so the tree is built here by location.
+# Leaf buffers each drive a small cluster of SE pins, branch buffers each a
+# cluster of leaves, and the branches hang on scan_en for the port buffer.
 
-# Adds a buffer from the input net to the given load pins, at their centre.
-proc add_buffer {name input loads} {
-    global block buffer_master
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-    set output [odb::dbNet_create $block $name]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    set x 0
-    set y 0
-    foreach load $loads {
-        lassign [centre [$load getInst]] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-        $load disconnect
-        $load connect $output
+# Splits located items {object x y} at the median of their longer side
+# until each group holds at most the given number within the extent, um.
+proc cluster {items most extent} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count  [llength $items]
+    set groups [expr {($count + $most - 1) / $most}]
+    if {$groups == 1} {
+        if {max($width, $height) <= [to_dbu $extent] || $count == 1} {
+            return [list $items]
+        }
+        set groups 2
     }
-    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set split  [expr {$count * ($groups / 2) / $groups}]
+    return [concat [cluster [lrange $sorted 0 [expr {$split - 1}]] $most $extent] \
+                   [cluster [lrange $sorted $split end] $most $extent]]
 }
 
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set flops  [lindex $chains $chain]
-    set leaves {}
-    for {set first 0} {$first < [llength $flops]} {incr first $scan_enable_group} {
-        set group [lrange $flops $first [expr {$first + $scan_enable_group - 1}]]
-        set leaf  [add_buffer "scan_enable_${chain}_[llength $leaves]" $scan_enable \
-                       [lmap flop $group {$flop findITerm SE}]]
-        lappend leaves [$leaf findITerm A]
+# One buffer for each cluster of pins, at the cluster's centre. Returns the
+# buffers' input pins.
+proc buffer_clusters {pins master most extent prefix} {
+    set items {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend items [list $pin $x $y]
     }
-    add_buffer "scan_enable_$chain" $scan_enable $leaves
+    set inputs {}
+    set index  0
+    foreach group [cluster $items $most $extent] {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+        set buffer [insert_buffer -buffer_cell $master \
+                        -load_pins [lmap item $group {lindex $item 0}] \
+                        -location [list [to_microns $x] [to_microns $y]] \
+                        -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+        lappend inputs [get_pins -of_objects $buffer -filter "direction == input"]
+        incr index
+    }
+    puts "scan enable: $index $prefix buffers ($master) for [llength $pins] loads"
+    return $inputs
 }
+
+# The scan flops' SE pins are open since the swap.
+set enable_cells [get_cells -filter "ref_name =~ SDFH* || ref_name =~ ICG*"]
+set enable_pins  [get_pins -of_objects $enable_cells -filter "name == SE"]
+foreach pin $enable_pins {
+    if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+        connect_pin scan_en $pin
+    }
+}
+
+set leaves [buffer_clusters $enable_pins $scan_enable_leaf_master \
+                $scan_enable_leaf_loads $scan_enable_leaf_extent scan_enable_leaf]
+buffer_clusters $leaves $scan_enable_branch_master \
+    $scan_enable_branch_loads $scan_enable_branch_extent scan_enable_branch
 
 global_connect
 
