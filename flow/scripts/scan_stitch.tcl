@@ -230,7 +230,7 @@ proc cluster {items most extent} {
 }
 
 # One buffer for each cluster of pins, at the cluster's centre. Returns the
-# buffers' input pins.
+# buffers' input pins. insert_buffer appends a number to each name.
 proc buffer_clusters {pins master most extent prefix} {
     set items {}
     foreach pin $pins {
@@ -245,7 +245,7 @@ proc buffer_clusters {pins master most extent prefix} {
         set buffer [insert_buffer -buffer_cell $master \
                         -load_pins [lmap item $group {lindex $item 0}] \
                         -location [list [to_microns $x] [to_microns $y]] \
-                        -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+                        -buffer_name ${prefix}_ -net_name ${prefix}_net_]
         lappend inputs [get_pins -of_objects $buffer -filter "direction == input"]
         incr index
     }
