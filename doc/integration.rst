@@ -201,15 +201,17 @@ stitched by location after global placement. Once the clock tree is built,
 each chain keeps its flip-flops and its ``core_clk`` flip-flops are put in
 the order in which a depth-first walk of the tree reaches their clock
 nets, so that neighbours share a leaf net. The ``hclk`` flip-flops form
-one segment at the start of one chain, followed by a DLLx1 lockup latch
-(``scan_lockup_*``) clocked with the last flip-flop of that segment.
+one segment inside one chain, between two runs of ``core_clk``
+flip-flops, so every chain starts and ends on ``core_clk``. A DLLx1 lockup
+latch (``scan_lockup_*``) stands at each end of the segment, clocked with
+the flip-flop before it.
 
 build/sch_plane/scan_chains_tree.txt gives every chain in shift order from its
 ``scan_in``, one line per element, as ``chain C flop NAME`` or
 ``chain C lockup NAME``. Every scan flip-flop of the kit has only an
 inverted output, so the data is inverted at each flip-flop, and a chain of
 an odd length delivers its pattern inverted at ``scan_out``. The lockup
-latch does not invert. ``make scan_shift`` shifts a pattern through every
+latches do not invert. ``make scan_shift`` shifts a pattern through every
 chain of the final netlist with this list.
 
 9. Port budgets

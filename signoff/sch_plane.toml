@@ -77,7 +77,7 @@ reason = "scan flip-flops and the 16 chains are stitched after global placement"
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain passes from the hclk segment to core_clk flops"
+reason = "DLLx1 lockup latches where a scan chain passes between core_clk flops and the hclk segment"
 
 [[allow]]
 what   = "unread_input"
