@@ -49,10 +49,7 @@ puts "scan: $total flops, [llength $ahb_flops] on hclk, chains of $base to [expr
 
 # Core flops are cut into strips from west to east, one strip a chain. Each
 # chain runs north up the west half of its strip and back south down the
-# east half, so that it starts and ends near the south pins. The hclk flops
-# form one segment at the start of the chain whose strip holds their centre.
-# There, no functional path crosses from an hclk flop to the chain's end, so
-# scan_out keeps a single clock.
+# east half, so that it starts and ends near the south pins.
 set core_flops [lsort -integer -index 1 $core_flops]
 
 set ahb_x 0
@@ -71,8 +68,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         break
     }
 }
-if {[llength $ahb_flops] > [lindex $lengths $host]} {
-    error "the hclk segment of [llength $ahb_flops] flops is longer than a chain"
+if {[llength $ahb_flops] + 2 > [lindex $lengths $host]} {
+    error "the hclk segment of [llength $ahb_flops] flops does not fit inside a chain"
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}
 }
 
 set chains {}
@@ -88,21 +89,41 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set half  [expr {[llength $strip] / 2}]
     set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set order [lmap entry [concat $north $south] {lindex $entry 0}]
-    if {$chain == $host} {
-        set order [concat [lmap entry [lsort -integer -index 1 $ahb_flops] {lindex $entry 0}] $order]
-    }
+    set order [concat $north $south]
 
     # A chain must not end on the first stage of a synchroniser, whose
     # output would reach scan_out. The last other flop takes its place.
-    set last [lindex $order end]
-    if {[string match *first_stage* [$last getName]]} {
+    if {[string match *first_stage* [[lindex $order end 0] getName]]} {
         for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-            if {![string match *first_stage* [[lindex $order $index] getName]]} break
+            if {![string match *first_stage* [[lindex $order $index 0] getName]]} break
         }
         set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
-    lappend chains $order
+
+    # The hclk flops go in as one segment between two core_clk flops, at
+    # the gap where they add the least wire. A segment at the head of the
+    # chain put scan_in on an hclk flop, whose shift hold needs buffers
+    # that its functional bound can't take.
+    if {$chain == $host} {
+        set segment [lsort -integer -index 1 $ahb_flops]
+        set best    ""
+        for {set index 1} {$index < [llength $order]} {incr index} {
+            set before [lindex $order [expr {$index - 1}]]
+            set after  [lindex $order $index]
+            foreach candidate [list $segment [lreverse $segment]] {
+                set added [expr {[distance $before [lindex $candidate 0]] + [distance [lindex $candidate end] $after]
+                                 - [distance $before $after]}]
+                if {$best eq "" || $added < $best} {
+                    set best   $added
+                    set gap    $index
+                    set chosen $candidate
+                }
+            }
+        }
+        set order [linsert $order $gap {*}$chosen]
+        puts "chain $chain: hclk segment after flop $gap of [expr {[llength $order] - [llength $ahb_flops]}]"
+    }
+    lappend chains [lmap entry $order {lindex $entry 0}]
 }
 
 # ===========================================================================
@@ -131,9 +152,11 @@ proc output_net {inst pin} {
     return $net
 }
 
-# A lockup latch at each change of clock branch is clocked with the flop
-# before it. It holds the data for half a cycle, which covers the late
-# arrival of the clk_mux branch in shift.
+# A lockup latch at each change of clock branch takes the clock of the flop
+# before it. DLLx1 is open while its clock is low, so the launching flop's
+# new data passes only at the falling edge, half a cycle after the rising
+# edge on which the flops shift. That covers the late arrival of the
+# clk_mux branch after a core_clk flop.
 set lockup_master [$db findMaster $scan_lockup_master]
 set listing [open [file join $build_dir scan_chains.txt] w]
 
@@ -179,44 +202,70 @@ close $listing
 # Scan enable tree
 # ===========================================================================
 
-# scan_en reaches every scan flop, too many loads for the repair to buffer
-# in reasonable time. It is fanned out along the chains instead: a buffer
-# for each chain, driving one buffer for each group of neighbouring flops.
-set buffer_master [$db findMaster $scan_buffer]
-set scan_enable   [port_net scan_en]
+# scan_en reaches every scan flop and clock gate. The repair in detail_place
+# left long nets to the gates' SE pins (run 9, 251 gates and 386 flops over
+# the 150 ps limit after routing), so the tree is built here by location.
+# Leaf buffers each drive a small cluster of SE pins, branch buffers each a
+# cluster of leaves, and the branches hang on scan_en for the port buffer.
 
-# Adds a buffer from the input net to the given load pins, at their centre.
-proc add_buffer {name input loads} {
-    global block buffer_master
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-    set output [odb::dbNet_create $block $name]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    set x 0
-    set y 0
-    foreach load $loads {
-        lassign [centre [$load getInst]] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-        $load disconnect
-        $load connect $output
+# Splits located items {object x y} at the median of their longer side
+# until each group holds at most the given number within the extent, um.
+proc cluster {items most extent} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count  [llength $items]
+    set groups [expr {($count + $most - 1) / $most}]
+    if {$groups == 1} {
+        if {max($width, $height) <= [to_dbu $extent] || $count == 1} {
+            return [list $items]
+        }
+        set groups 2
     }
-    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set split  [expr {$count * ($groups / 2) / $groups}]
+    return [concat [cluster [lrange $sorted 0 [expr {$split - 1}]] $most $extent] \
+                   [cluster [lrange $sorted $split end] $most $extent]]
 }
 
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set flops  [lindex $chains $chain]
-    set leaves {}
-    for {set first 0} {$first < [llength $flops]} {incr first $scan_enable_group} {
-        set group [lrange $flops $first [expr {$first + $scan_enable_group - 1}]]
-        set leaf  [add_buffer "scan_enable_${chain}_[llength $leaves]" $scan_enable \
-                       [lmap flop $group {$flop findITerm SE}]]
-        lappend leaves [$leaf findITerm A]
+# One buffer for each cluster of pins, at the cluster's centre. Returns the
+# buffers' input pins. insert_buffer appends a number to each name.
+proc buffer_clusters {pins master most extent prefix} {
+    set items {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend items [list $pin $x $y]
     }
-    add_buffer "scan_enable_$chain" $scan_enable $leaves
+    set inputs {}
+    set index  0
+    foreach group [cluster $items $most $extent] {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+        set buffer [insert_buffer -buffer_cell $master \
+                        -load_pins [lmap item $group {lindex $item 0}] \
+                        -location [list [to_microns $x] [to_microns $y]] \
+                        -buffer_name ${prefix}_ -net_name ${prefix}_net_]
+        lappend inputs [get_pins -of_objects $buffer -filter "direction == input"]
+        incr index
+    }
+    puts "scan enable: $index $prefix buffers ($master) for [llength $pins] loads"
+    return $inputs
 }
+
+# The scan flops' SE pins are open since the swap.
+set enable_cells [get_cells -filter "ref_name =~ SDFH* || ref_name =~ ICG*"]
+set enable_pins  [get_pins -of_objects $enable_cells -filter "name == SE"]
+foreach pin $enable_pins {
+    if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+        connect_pin scan_en $pin
+    }
+}
+
+set leaves [buffer_clusters $enable_pins $scan_enable_leaf_master \
+                $scan_enable_leaf_loads $scan_enable_leaf_extent scan_enable_leaf]
+buffer_clusters $leaves $scan_enable_branch_master \
+    $scan_enable_branch_loads $scan_enable_branch_extent scan_enable_branch
 
 global_connect
 
