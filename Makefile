@@ -122,7 +122,7 @@ TREE_COMMON := $(SCRIPTS)/corners.tcl flow/sdc/sch_plane_shift.sdc
 
 $(eval $(call layout_stage,clock_tree,clock_tree.tcl,detail_place,Clock_tree Repair Scan,detail_place.odb,$(TREE_COMMON)))
 $(eval $(call layout_stage,shift_repair,shift_repair.tcl,clock_tree,Repair Legalization,clock_tree.odb,$(TREE_COMMON)))
-$(eval $(call layout_stage,global_route,global_route.tcl,shift_repair,Repair Routing Routing_capacity Legalization,shift_repair.odb,$(TREE_COMMON)))
+$(eval $(call layout_stage,global_route,global_route.tcl,shift_repair,Repair Routing Routing_capacity Legalization,shift_repair.odb,$(TREE_COMMON) $(SCRIPTS)/clock_nets.tcl))
 $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing Detailed_routing,global_route.odb,$(TREE_COMMON)))
 
 .PHONY: route
@@ -285,6 +285,33 @@ check_floorplan_broken: $(BUILD)/detail_place.odb
 	    > $(LOGS)/check_floorplan_missing.log 2>&1; test $$? -eq 2
 	grep "^check_floorplan: cannot read" $(LOGS)/check_floorplan_missing.log
 	@echo "check_floorplan failed on both broken inputs, as it must"
+
+# The guides of the clock nets above the leaves lie on M6 and M7 outside
+# their pin cells. global_route stops on the same check; this target reads
+# the saved database.
+CLOCK_GUIDES := $(OPENROAD) $(SCRIPTS)/check_clock_guides.tcl
+
+.PHONY: check_clock_guides
+check_clock_guides: $(BUILD)/global_route.odb
+	@mkdir -p $(LOGS)
+	$(CLOCK_GUIDES) > $(LOGS)/check_clock_guides.log 2>&1 \
+	    || { grep "^check" $(LOGS)/check_clock_guides.log; exit 1; }
+	@grep "^check" $(LOGS)/check_clock_guides.log
+
+# The check must fail on clock wires allowed on M7 alone, naming nets, and
+# stop on an SDC without clocks, where it finds no clock net, and on a
+# missing database.
+.PHONY: check_clock_guides_broken
+check_clock_guides_broken: $(BUILD)/global_route.odb
+	@mkdir -p $(BUILD)/broken $(LOGS)
+	CHECK_CLOCK_LAYERS=M7 $(CLOCK_GUIDES) > $(LOGS)/check_clock_guides_broken.log 2>&1; test $$? -eq 1
+	grep "^check clock_guides .*FAIL.* [1-9][0-9]* nets with guides outside them {{clknet" $(LOGS)/check_clock_guides_broken.log
+	printf 'set unused 0\n' > $(BUILD)/broken/no_clocks.sdc
+	CHECK_SDC=$(BUILD)/broken/no_clocks.sdc $(CLOCK_GUIDES) > $(LOGS)/check_clock_guides_no_clocks.log 2>&1; test $$? -eq 2
+	grep "^check_clock_guides: no clock net above the leaves" $(LOGS)/check_clock_guides_no_clocks.log
+	CHECK_DESIGN=$(BUILD)/broken/missing.odb $(CLOCK_GUIDES) > $(LOGS)/check_clock_guides_missing.log 2>&1; test $$? -eq 2
+	grep "^check_clock_guides: cannot read" $(LOGS)/check_clock_guides_missing.log
+	@echo "check_clock_guides failed on every broken input, as it must"
 
 # ===========================================================================
 # Final checks
