@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 open_stage shift_repair
 
@@ -14,8 +15,9 @@ file mkdir $reports
 # Layers
 # ===========================================================================
 
-# The router keeps the clock range for nets that reach no register, so the
-# trunks above the leaf buffers go on M6 and M7 and the leaves stay free.
+# The router keeps the clock range only for nets with no register clock pin
+# in Liberty terms, and an ICG's CLK is one. The guides of nets into clock
+# gates are redrawn on M6 and M7 at the end.
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                    -clock  $clock_bottom_layer-$clock_top_layer
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
@@ -75,5 +77,30 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_corners global_route_repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+# ===========================================================================
+# Clock guides
+# ===========================================================================
+
+# The guides of clock nets above the leaves that leave the clock layers are
+# redrawn on them, after the timing reports, which still read the router's
+# own routes. The stage stops on any such net that is left.
+set layers [list $clock_bottom_layer $clock_top_layer]
+set clock_trunks [clock_nets_above_leaves]
+lassign [check_clock_guides $clock_trunks $layers] passed detail lengths faulty stray
+puts "clock guides as routed: $detail"
+puts "clock guide length as routed, um: [format_lengths $lengths]"
+
+set demand [lift_guides $stray $layers]
+lassign [demand_overflow $demand] before after
+puts "clock guides redrawn: [llength $stray] nets, [dict size $demand] grid edges more on [join $layers /], overflow there $before before and $after after"
+
+lassign [check_clock_guides $clock_trunks $layers] passed detail lengths faulty stray
+puts "clock guide length, um: [format_lengths $lengths]"
+foreach line $faulty {
+    puts "clock guides outside pin cells: $line"
+}
+puts [format "check %-16s %s  %s" clock_guides [expr {$passed ? "PASS" : "FAIL"}] $detail]
+if {!$passed} { error "clock nets above the leaves leave the clock layers" }
 
 save_stage global_route
