@@ -374,6 +374,68 @@ check_outline_broken: $(BUILD)/scan_swap.odb
 	grep "^outline FAIL" $(LOGS)/check_outline_broken.log
 	@echo "derive_outline failed on the broken settings, as it must"
 
+# ===========================================================================
+# Hand-off
+# ===========================================================================
+
+# The reports and views of the hand-off read the final database as it
+# stands. finish builds it when it is missing, but it is never rebuilt for
+# them once it exists, because its stamp counts every stage before it.
+FINAL_READY    := $(if $(wildcard $(FINAL)/6_final.odb),,$(FINAL)/6_final.odb)
+
+# Clock nets above the leaves with their level, wire on M6 and M7, pin
+# access and strays (reports/clock_layers.rpt)
+.PHONY: clock_layer_report
+clock_layer_report: $(FINAL_READY)
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(FINAL_INPUTS) CHECK_CORNER=ss CHECK_ONLY=layers $(CHECK_FINAL) > $(LOGS)/clock_layer_report.log 2>&1 \
+	    || { grep "^check" $(LOGS)/clock_layer_report.log; exit 1; }
+	@grep "^check" $(LOGS)/clock_layer_report.log
+
+# Worst data and clock nets at SS and FF on the finish stage's extraction
+# (reports/transitions_ss.rpt and transitions_ff.rpt). Both corners run
+# even when the first fails.
+.PHONY: transition_report
+transition_report: $(FINAL_READY)
+	@mkdir -p $(LOGS) $(REPORTS)
+	status=0; for corner in ss ff; do \
+	    $(FINAL_INPUTS) CHECK_CORNER=$$corner CHECK_ONLY=slew CHECK_PARASITICS=$(FINAL)/6_final.spef $(CHECK_FINAL) \
+	        > $(LOGS)/transition_report_$$corner.log 2>&1 || status=1; \
+	    grep "^check" $(LOGS)/transition_report_$$corner.log; \
+	done; exit $$status
+
+# With every wire below M6 taken as pin access, only M7 wire can fail a
+# net once M6 alone is allowed, and the report must say so. A clock layer
+# that the technology lacks stops the check.
+.PHONY: clock_layer_report_broken
+clock_layer_report_broken: $(FINAL_READY)
+	@mkdir -p $(BUILD)/broken $(LOGS)
+	$(FINAL_INPUTS) CHECK_REPORTS=$(BUILD)/broken CHECK_CORNER=ss CHECK_ONLY=layers CHECK_CLOCK_LAYERS=M6 \
+	    CHECK_PIN_ACCESS_REACH=1000 $(CHECK_FINAL) > $(LOGS)/clock_layer_report_broken.log 2>&1; test $$? -eq 1
+	grep "^check clock_layers .*FAIL" $(LOGS)/clock_layer_report_broken.log
+	grep "^verdict FAIL" $(BUILD)/broken/clock_layers.rpt
+	$(FINAL_INPUTS) CHECK_REPORTS=$(BUILD)/broken CHECK_CORNER=ss CHECK_ONLY=layers CHECK_CLOCK_LAYERS="M6 M10" \
+	    $(CHECK_FINAL) > $(LOGS)/clock_layer_report_missing.log 2>&1; test $$? -eq 2
+	grep "^check_final: the technology has no layer M10" $(LOGS)/clock_layer_report_missing.log
+	@echo "clock_layer_report failed on both broken inputs, as it must"
+
+# At limits of 1,000 ps for data and 10 ps for clocks the data class must
+# pass and the clock class fail, each with its verdict in the report. A
+# parasitics file that is missing stops the check.
+.PHONY: transition_report_broken
+transition_report_broken: $(FINAL_READY)
+	@mkdir -p $(BUILD)/broken $(LOGS)
+	$(FINAL_INPUTS) CHECK_REPORTS=$(BUILD)/broken CHECK_CORNER=ss CHECK_ONLY=slew CHECK_PARASITICS=$(FINAL)/6_final.spef \
+	    CHECK_DATA_SLEW_LIMIT=1000 CHECK_CLOCK_SLEW_LIMIT=10 $(CHECK_FINAL) > $(LOGS)/transition_report_broken.log 2>&1; test $$? -eq 1
+	grep "^check slew_data_ss .*PASS" $(LOGS)/transition_report_broken.log
+	grep "^check slew_clock_ss .*FAIL" $(LOGS)/transition_report_broken.log
+	grep "^verdict data  PASS" $(BUILD)/broken/transitions_ss.rpt
+	grep "^verdict clock FAIL" $(BUILD)/broken/transitions_ss.rpt
+	$(FINAL_INPUTS) CHECK_REPORTS=$(BUILD)/broken CHECK_CORNER=ss CHECK_ONLY=slew CHECK_PARASITICS=$(BUILD)/broken/missing.spef \
+	    $(CHECK_FINAL) > $(LOGS)/transition_report_missing.log 2>&1; test $$? -eq 2
+	grep "^check_final: cannot read .*missing.spef" $(LOGS)/transition_report_missing.log
+	@echo "transition_report failed on both broken inputs, as it must"
+
 .PHONY: clean_layout
 clean_layout:
 	rm -rf $(BUILD)/*.odb $(STAMPS)/floorplan $(STAMPS)/pdn $(STAMPS)/tapcell \

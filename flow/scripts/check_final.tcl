@@ -37,7 +37,10 @@ set clock_slew_limit   80.0
 set clock_layers       {M6 M7}
 set pin_access_reach   0.5
 
-foreach name {slvt_limit data_slew_limit clock_slew_limit clock_layers pin_access_reach} {
+# Nets listed for each class in the transition report
+set worst_count        25
+
+foreach name {slvt_limit data_slew_limit clock_slew_limit clock_layers pin_access_reach worst_count} {
     set variable CHECK_[string toupper $name]
     if {[info exists ::env($variable)]} { set $name $::env($variable) }
 }
@@ -70,7 +73,9 @@ if {"grade" in $groups && [llength $timed]} { give_up "grade runs without slew, 
 set left_out [lmap group {cells slew layers arcs grade} {expr {$group in $groups ? [continue] : $group}}]
 if {[llength $left_out]} { puts "check_final: left out by CHECK_ONLY: $left_out" }
 
-foreach file [list $settings $design $mode_sdc {*}$grade_sdcs] {
+set inputs [list $settings $design $mode_sdc {*}$grade_sdcs]
+if {$parasitics ni {extract placement} && [llength $timed]} { lappend inputs $parasitics }
+foreach file $inputs {
     if {![file readable $file]} { give_up "cannot read $file" }
 }
 if {[catch {source $settings} message]} {
@@ -114,6 +119,18 @@ proc sta_pin {name} {
 proc microns {value} {
     global dbu
     return [expr {double($value) / $dbu}]
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return "[$term getName] ([[[$term getInst] getMaster] getName])"
+        }
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} { return "port [$port getName]" }
+    }
+    return none
 }
 
 # ===========================================================================
@@ -312,16 +329,18 @@ if {"slew" in $groups || "arcs" in $groups} {
         }
         write_spef $spef
         read_spef $spef
-        puts "check_final: parasitics extracted from the routed wires into $spef"
+        set parasitics_source "parasitics extracted from the routed wires into $spef"
     } elseif {$parasitics eq "placement"} {
         source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
         estimate_parasitics -placement
-        puts "check_final: parasitics estimated from placement, not from routed wires"
+        set parasitics_source "parasitics estimated from placement, not from routed wires"
     } else {
         if {![file readable $parasitics]} { give_up "cannot read $parasitics" }
         read_spef $parasitics
-        puts "check_final: parasitics read from $parasitics"
+        set parasitics_source "parasitics read from $parasitics"
     }
+
+    puts "check_final: $parasitics_source"
 
     # Every net with a load must carry parasitics, or its slew is that of a
     # bare pin. Outputs left open have none.
@@ -352,38 +371,56 @@ if {"slew" in $groups || "arcs" in $groups} {
 # by their database names, which keep the escapes that the timer drops.
 if {"slew" in $groups} {
     sta::find_delays
-    set worst [dict create]
+    set worst      [dict create]
+    set pins_over  [dict create data 0 clock 0]
     set pins [concat [get_pins */*] [lmap port [get_ports *] {sta::get_port_pin $port}]]
     foreach pin $pins {
         set slew [get_property $pin slew_max]
         set net  [$pin net]
         if {$slew eq "" || $net eq "NULL"} continue
         set name [[sta::sta_to_db_net $net] getName]
-        if {![dict exists $worst $name] || $slew > [dict get $worst $name]} {
-            dict set worst $name $slew
+        set kind [expr {[dict exists $clock_nets $name] ? "clock" : "data"}]
+        if {$slew > [set ${kind}_slew_limit]} { dict incr pins_over $kind }
+        if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 0]} {
+            dict set worst $name [list $slew [get_full_name $pin]]
         }
     }
 
+    set table [file join $reports transitions_$corner.rpt]
+    set out [open $table w]
+    puts $out "Transitions of sch_plane at [string toupper $corner], $role grade, $parasitics_source"
+    puts $out "The slew of a net is the worst maximum slew at any of its pins, in ps."
+    set verdicts {}
+    set listings {}
     foreach kind {data clock} {
         set limit [set ${kind}_slew_limit]
-        set count 0
-        set over  0
-        set top_net   ""
-        set top_slew  0.0
-        dict for {name slew} $worst {
+        set rows {}
+        set over 0
+        dict for {name entry} $worst {
             if {[dict exists $clock_nets $name] != ($kind eq "clock")} continue
-            incr count
-            if {$slew > $limit} { incr over }
-            if {$slew > $top_slew} {
-                set top_slew $slew
-                set top_net  $name
-            }
+            lappend rows [list $name {*}$entry]
+            if {[lindex $entry 0] > $limit} { incr over }
         }
-        if {$count == 0} { give_up "no $kind net has a slew" }
-        report slew_${kind}_$corner [expr {$over == 0}] \
-            [format "%d of %d %s nets over %.0f ps, worst %.1f ps on %s" \
-                $over $count $kind $limit $top_slew $top_net]
+        if {![llength $rows]} { give_up "no $kind net has a slew" }
+        set rows [lsort -real -decreasing -index 1 $rows]
+        lassign [lindex $rows 0] top_net top_slew
+        set detail [format "%d of %d %s nets over %.0f ps (%d pins), worst %.1f ps on %s" \
+            $over [llength $rows] $kind $limit [dict get $pins_over $kind] $top_slew $top_net]
+        report slew_${kind}_$corner [expr {$over == 0}] $detail
+        lappend verdicts [format "verdict %-5s %s  %s" $kind [expr {$over ? "FAIL" : "PASS"}] $detail]
+
+        lappend listings "" "Worst $kind nets, limit [format %.0f $limit] ps" \
+            [format "%-60s %8s %8s  %-60s %s" net slew margin "worst pin" driver]
+        foreach row [lrange $rows 0 [expr {$worst_count - 1}]] {
+            lassign $row name slew pin
+            set driver [net_driver [$block findNet $name]]
+            lappend listings [format "%-60s %8.1f %8.1f  %-60s %s" $name $slew [expr {$limit - $slew}] $pin $driver]
+        }
     }
+    puts $out [join $verdicts \n]
+    puts $out [join $listings \n]
+    close $out
+    puts "check_final: transition report $table"
 }
 
 # ===========================================================================
@@ -456,9 +493,43 @@ proc is_leaf {net} {
     return 0
 }
 
+# Level in the tree: the net on a clock port is level 0, and a net driven
+# by a buffer, inverter, gate or mux on a net of level n is level n + 1.
+proc tree_levels {clock_nets} {
+    set levels [dict create]
+    set front  {}
+    dict for {name net} $clock_nets {
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                dict set levels $name [list 0 [$port getName]]
+                lappend front $name
+            }
+        }
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach name $front {
+            lassign [dict get $levels $name] level root
+            foreach term [[dict get $clock_nets $name] getITerms] {
+                if {![$term isInputSignal]} continue
+                foreach output [[$term getInst] getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    set child [[$output getNet] getName]
+                    if {![dict exists $clock_nets $child] || [dict exists $levels $child]} continue
+                    dict set levels $child [list [expr {$level + 1}] $root]
+                    lappend next $child
+                }
+            }
+        }
+        set front $next
+    }
+    return $levels
+}
+
 if {"layers" in $groups} {
     set lowest [tcl::mathfunc::min {*}[lmap layer $clock_layers {[$tech findLayer $layer] getRoutingLevel}]]
     set reach  [expr {round($pin_access_reach * $dbu)}]
+    set levels [tree_levels $clock_nets]
 
     set leaves 0
     set rows   {}
@@ -472,22 +543,22 @@ if {"layers" in $groups} {
             continue
         }
 
-        set driver "none"
+        set driver [net_driver $net]
         set fanout 0
         foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver "[$term getName] ([[[$term getInst] getMaster] getName])"
-            } elseif {[$term isInputSignal]} {
-                incr fanout
-            }
+            if {[$term isInputSignal]} { incr fanout }
         }
         foreach port [$net getBTerms] {
-            if {[$port getIoType] eq "INPUT"} { set driver "port [$port getName]" } else { incr fanout }
+            if {[$port getIoType] ne "INPUT"} { incr fanout }
         }
+        set level {? none}
+        if {[dict exists $levels $name]} { set level [dict get $levels $name] }
 
         # Shapes wholly on the clock layers pass. Shapes on lower layers, or
         # vias into them, pass as pin access. Anything else is a stray.
         set lengths [dict create]
+        set on      0
+        set access  0
         set outside 0
         set strays  0
         set wire [$net getWire]
@@ -505,43 +576,75 @@ if {"layers" in $groups} {
                     set layers [list $bottom $top]
                     set length 0
                 }
-                set levels [lmap layer $layers {[$tech findLayer $layer] getRoutingLevel}]
-                lappend used_levels {*}$levels
+                set used [lmap layer $layers {[$tech findLayer $layer] getRoutingLevel}]
+                lappend used_levels {*}$used
                 set off [lmap layer $layers {expr {$layer in $clock_layers ? [continue] : $layer}}]
-                if {![llength $off]} continue
+                if {![llength $off]} {
+                    incr on $length
+                    continue
+                }
                 set below [expr {[tcl::mathfunc::max {*}[lmap layer $off {[$tech findLayer $layer] getRoutingLevel}]] < $lowest}]
-                if {$below && [near_pin $box $pins $reach]} continue
+                if {$below && [near_pin $box $pins $reach]} {
+                    incr access $length
+                    continue
+                }
                 incr strays
                 incr outside $length
             }
             if {$strays} { lappend faulty "$name $strays shapes" }
         }
         set longest [expr {max($longest, [microns $outside])}]
-        lappend rows [list $name $driver $fanout [microns $outside] $lengths]
+        lappend rows [list $name {*}$level $driver $fanout [microns $on] [microns $access] [microns $outside] $strays $lengths]
     }
+    set passed [expr {[llength $rows] > 0 && [llength $faulty] == 0}]
+    set detail [format "%d clock nets above the leaves, %d with shapes off %s beyond %.2f um pin access %s, worst %.2f um of wire off them, %d leaf nets" \
+        [llength $rows] [llength $faulty] [join $clock_layers /] $pin_access_reach [list [lrange $faulty 0 2]] \
+        $longest $leaves]
 
-    # One line per net above the leaves, lengths in um
+    # Verdict, a line per level, then a line per net, lengths in um
     set columns {}
     foreach layer [$tech getLayers] {
         set level [$layer getRoutingLevel]
         if {$level > 0 && $level <= [tcl::mathfunc::max {*}$used_levels]} { lappend columns [$layer getName] }
     }
+    set rows  [lsort -dictionary -index 1 [lsort -index 2 [lsort -index 0 $rows]]]
     set table [file join $reports clock_layers.rpt]
     set out [open $table w]
-    puts $out [format "%-40s %-48s %6s %8s %s" net driver fanout outside [join [lmap layer $columns {format %8s $layer}] ""]]
+    puts $out "Clock nets above the leaves of sch_plane, [file tail $design]"
+    puts $out "Clock layers [join $clock_layers /]. Pin access is wire or vias below them that lie wholly within"
+    puts $out "[format %.2f $pin_access_reach] um of a pin of their own net. Anything else off the clock layers is a stray."
+    puts $out [format "verdict %s  %s" [expr {$passed ? "PASS" : "FAIL"}] $detail]
+
+    puts $out ""
+    puts $out [format "%-8s %5s %6s %9s %10s %12s %9s" clock level nets "with off" "on layers" "pin access" "off"]
+    set summary [dict create]
     foreach row $rows {
-        lassign $row name driver fanout outside lengths
+        lassign $row name level root driver fanout on access outside strays
+        set key [list $root $level]
+        if {![dict exists $summary $key]} { dict set summary $key {0 0 0.0 0.0 0.0} }
+        lassign [dict get $summary $key] count off_count on_sum access_sum outside_sum
+        dict set summary $key [list [incr count] [expr {$off_count + ($strays > 0)}] \
+            [expr {$on_sum + $on}] [expr {$access_sum + $access}] [expr {$outside_sum + $outside}]]
+    }
+    foreach key [lsort -dictionary -index 1 [lsort -index 0 [dict keys $summary]]] {
+        lassign $key root level
+        puts $out [format "%-8s %5s %6d %9d %10.1f %12.1f %9.1f" $root $level {*}[dict get $summary $key]]
+    }
+
+    puts $out ""
+    puts $out [format "%-60s %-8s %5s %-60s %6s %9s %10s %8s %6s %s" net clock level driver fanout \
+        "on layers" "pin access" off strays [join [lmap layer $columns {format %8s $layer}] ""]]
+    foreach row $rows {
+        lassign $row name level root driver fanout on access outside strays lengths
         set cells [lmap layer $columns {
             format %8.2f [microns [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0}]]
         }]
-        puts $out [format "%-40s %-48s %6d %8.2f %s" $name $driver $fanout $outside [join $cells ""]]
+        puts $out [format "%-60s %-8s %5s %-60s %6d %9.2f %10.2f %8.2f %6d %s" $name $root $level $driver $fanout \
+            $on $access $outside $strays [join $cells ""]]
     }
     close $out
 
-    report clock_layers [expr {[llength $rows] > 0 && [llength $faulty] == 0}] \
-        [format "%d clock nets above the leaves, %d with shapes off %s beyond %.2f um pin access %s, worst %.2f um of wire off them, %d leaf nets, report %s" \
-            [llength $rows] [llength $faulty] [join $clock_layers /] $pin_access_reach [list [lrange $faulty 0 2]] \
-            $longest $leaves $table]
+    report clock_layers $passed "$detail, report $table"
 }
 
 # ===========================================================================
