@@ -382,6 +382,11 @@ check_outline_broken: $(BUILD)/scan_swap.odb
 # stands. finish builds it when it is missing, but it is never rebuilt for
 # them once it exists, because its stamp counts every stage before it.
 FINAL_READY    := $(if $(wildcard $(FINAL)/6_final.odb),,$(FINAL)/6_final.odb)
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_MODES  := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/sch_plane_$(mode)_$(corner).sdc))
+STA            := sta -no_init -no_splash -exit -threads $(THREADS)
 
 # Clock nets above the leaves with their level, wire on M6 and M7, pin
 # access and strays (reports/clock_layers.rpt)
@@ -435,6 +440,67 @@ transition_report_broken: $(FINAL_READY)
 	    $(CHECK_FINAL) > $(LOGS)/transition_report_missing.log 2>&1; test $$? -eq 2
 	grep "^check_final: cannot read .*missing.spef" $(LOGS)/transition_report_missing.log
 	@echo "transition_report failed on both broken inputs, as it must"
+
+# Setup and hold of each mode at SS, TT and FF with the grade of the
+# corner's role, and the constraints of that session written back as plain
+# SDC, a session each
+$(HANDOFF)/sdc/sch_plane_%.sdc: $(FINAL_READY) $(SCRIPTS)/handoff_timing.tcl flow/sdc/sch_plane_func.sdc flow/sdc/sch_plane_shift.sdc
+	@mkdir -p $(LOGS)
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF) \
+	    $(OPENROAD) $(SCRIPTS)/handoff_timing.tcl > $(LOGS)/handoff_timing_$*.log 2>&1 \
+	    || { tail -5 $(LOGS)/handoff_timing_$*.log; exit 1; }
+	@grep "^timing " $(LOGS)/handoff_timing_$*.log
+
+.PHONY: handoff_timing
+handoff_timing: $(HANDOFF_SDCS)
+
+# Each hand-off SDC must read without a warning in a plain OpenSTA session
+# on the hand-off netlist, with source refused, and the session must hold
+# what the file says. With the hand-off SPEF and the sequential views that
+# the report read, it must give the worst setup and hold slack of its own
+# timing report.
+SDC_CHECK = CHECK_SDC=$(HANDOFF)/sdc/sch_plane_$(1).sdc CHECK_NETLIST=$(HANDOFF)/sch_plane.v \
+            CHECK_CORNER=$(lastword $(subst _, ,$(1))) CHECK_SPEF=$(FINAL)/6_final.spef CHECK_SEQ_DIR=$(BUILD)/liberty \
+            CHECK_REPORT=$(HANDOFF)/timing/sch_plane_$(2).rpt $(STA) $(SCRIPTS)/check_handoff_sdc.tcl
+
+.PHONY: handoff_sdc_check
+handoff_sdc_check: $(HANDOFF_SDCS) $(HANDOFF)/sch_plane.v
+	@mkdir -p $(LOGS)
+	status=0; \
+	$(foreach name,$(basename $(notdir $(HANDOFF_SDCS))),$(call SDC_CHECK,$(name:sch_plane_%=%),$(name:sch_plane_%=%)) \
+	    > $(LOGS)/check_$(name).log 2>&1 || status=1; grep "^check" $(LOGS)/check_$(name).log; ) \
+	exit $$status
+
+# A copy of a hand-off SDC that sources the sign-off helper must fail, as
+# must the project's own SDC, which needs the corner role, and the
+# functional SDC at SS against the shift report's slack. A netlist that is
+# missing stops the check.
+.PHONY: handoff_sdc_check_broken
+handoff_sdc_check_broken: $(HANDOFF)/sdc/sch_plane_func_ss.sdc $(HANDOFF)/sdc/sch_plane_shift_ss.sdc $(HANDOFF)/sch_plane.v
+	@mkdir -p $(BUILD)/broken $(LOGS)
+	sed '/^set_units/a source /opt/signoff/sdc.tcl' $(HANDOFF)/sdc/sch_plane_func_ss.sdc > $(BUILD)/broken/sch_plane_helper.sdc
+	CHECK_SDC=$(BUILD)/broken/sch_plane_helper.sdc CHECK_NETLIST=$(HANDOFF)/sch_plane.v CHECK_CORNER=ss \
+	    $(STA) $(SCRIPTS)/check_handoff_sdc.tcl > $(LOGS)/handoff_sdc_check_broken.log 2>&1; test $$? -eq 1
+	grep "^check sdc_sch_plane_helper .*FAIL.*line 5: source is not an SDC command.*source /opt/signoff/sdc.tcl is refused" \
+	    $(LOGS)/handoff_sdc_check_broken.log
+	CHECK_SDC=flow/sdc/sch_plane_func.sdc CHECK_NETLIST=$(HANDOFF)/sch_plane.v CHECK_CORNER=ss \
+	    $(STA) $(SCRIPTS)/check_handoff_sdc.tcl > $(LOGS)/handoff_sdc_check_project.log 2>&1; test $$? -eq 1
+	grep "^check sdc_sch_plane_func .*FAIL.*SIGNOFF_ROLE is not set" $(LOGS)/handoff_sdc_check_project.log
+	$(call SDC_CHECK,func_ss,shift_ss) > $(LOGS)/handoff_sdc_check_slack.log 2>&1; test $$? -eq 1
+	grep "^check sdc_sch_plane_func_ss .*FAIL.*setup slack .* the report has" $(LOGS)/handoff_sdc_check_slack.log
+	CHECK_SDC=flow/sdc/sch_plane_func.sdc CHECK_NETLIST=$(BUILD)/broken/missing.v CHECK_CORNER=ss \
+	    $(STA) $(SCRIPTS)/check_handoff_sdc.tcl > $(LOGS)/handoff_sdc_check_missing.log 2>&1; test $$? -eq 2
+	grep "^check_handoff_sdc: cannot run: cannot read .*missing.v" $(LOGS)/handoff_sdc_check_missing.log
+	@echo "check_handoff_sdc failed on every broken input, as it must"
+
+# Netlists without and with the physical cells, from the final database
+$(HANDOFF)/sch_plane.v: $(FINAL_READY)
+	@mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory gate_netlist NETLIST=$@ OUT=$(BUILD)/gate
+
+$(HANDOFF)/sch_plane_physical.v: $(FINAL_READY)
+	@mkdir -p $(HANDOFF)
+	NETLIST_PHYSICAL=keep $(MAKE) --no-print-directory gate_netlist NETLIST=$@ OUT=$(BUILD)/gate/physical
 
 .PHONY: clean_layout
 clean_layout:

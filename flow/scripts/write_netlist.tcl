@@ -7,6 +7,12 @@ set database    [file join $project_dir build sch_plane final 6_final.odb]
 if {[info exists ::env(NETLIST_DATABASE)]} { set database $::env(NETLIST_DATABASE) }
 set netlist     [file rootname $database].v
 if {[info exists ::env(NETLIST_FILE)]}     { set netlist  $::env(NETLIST_FILE) }
+set physical_cells remove
+if {[info exists ::env(NETLIST_PHYSICAL)]} { set physical_cells $::env(NETLIST_PHYSICAL) }
+if {$physical_cells ni {remove keep}} {
+    puts "write_netlist: NETLIST_PHYSICAL is $physical_cells, not remove or keep"
+    exit 2
+}
 
 if {![file readable $database]} {
     puts "write_netlist: cannot read $database"
@@ -27,6 +33,12 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
+# A netlist that keeps them is for layout comparison, so it carries the
+# supply pins that are their only connections.
 file mkdir [file dirname $netlist]
-write_verilog -remove_cells [lsort -unique $physical] $netlist
+if {$physical_cells eq "keep"} {
+    write_verilog -include_pwr_gnd $netlist
+} else {
+    write_verilog -remove_cells [lsort -unique $physical] $netlist
+}
 puts "write_netlist: wrote $netlist"
