@@ -502,6 +502,37 @@ $(HANDOFF)/sch_plane_physical.v: $(FINAL_READY)
 	@mkdir -p $(HANDOFF)
 	NETLIST_PHYSICAL=keep $(MAKE) --no-print-directory gate_netlist NETLIST=$@ OUT=$(BUILD)/gate/physical
 
+# Everything that the chip needs from the final database in one folder,
+# with a manifest of checksums and the commit that built it. The views are
+# built and copied first. Every check then runs even when an earlier one
+# fails, the manifest is written, and the target fails at the end if a
+# check failed or could not run.
+.PHONY: handoff
+handoff: $(FINAL_READY)
+	@mkdir -p $(HANDOFF)/reports $(LOGS)
+	$(MAKE) --no-print-directory -o $(FINAL)/6_final.odb views
+	$(MAKE) --no-print-directory $(HANDOFF)/sch_plane.v $(HANDOFF)/sch_plane_physical.v handoff_timing
+	cp $(FINAL)/6_final.gds $(HANDOFF)/sch_plane.gds
+	cp $(FINAL)/sch_plane.lef $(FINAL)/sch_plane_ss.lib $(FINAL)/sch_plane_ff.lib $(HANDOFF)/
+	cp $(FINAL)/6_final.spef $(HANDOFF)/sch_plane.spef
+	cp $(CHAINS) $(HANDOFF)/scan_chains.txt
+	status=0; \
+	$(MAKE) --no-print-directory clock_layer_report > $(LOGS)/handoff_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory transition_report >> $(LOGS)/handoff_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory handoff_sdc_check >> $(LOGS)/handoff_checks.log 2>&1 || status=1; \
+	cp $(REPORTS)/clock_layers.rpt $(REPORTS)/transitions_ss.rpt $(REPORTS)/transitions_ff.rpt $(HANDOFF)/reports/ \
+	    || status=1; \
+	grep -h -E "^check |^check_[a-z_]+: cannot" $(LOGS)/handoff_checks.log > $(HANDOFF)/reports/checks.txt; \
+	{ echo "# sch_plane hand-off from $(FINAL)/6_final.odb"; \
+	  echo "# database sha256 $$(sha256sum < $(FINAL)/6_final.odb | cut -d' ' -f1)"; \
+	  echo "# commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- flow Makefile || echo ', with uncommitted changes to the flow')"; \
+	  echo "# written $$(date -u +%Y-%m-%dT%H:%MZ)"; \
+	  ( cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum ); } > $(HANDOFF)/MANIFEST.new; \
+	mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST; \
+	cat $(HANDOFF)/reports/checks.txt; \
+	if [ $$status -ne 0 ]; then echo "handoff: written to $(HANDOFF), but a check failed or could not run"; fi; \
+	exit $$status
+
 .PHONY: clean_layout
 clean_layout:
 	rm -rf $(BUILD)/*.odb $(STAMPS)/floorplan $(STAMPS)/pdn $(STAMPS)/tapcell \

@@ -626,10 +626,13 @@ if {"layers" in $groups} {
         dict set summary $key [list [incr count] [expr {$off_count + ($strays > 0)}] \
             [expr {$on_sum + $on}] [expr {$access_sum + $access}] [expr {$outside_sum + $outside}]]
     }
+    set total {0 0 0.0 0.0 0.0}
     foreach key [lsort -dictionary -index 1 [lsort -index 0 [dict keys $summary]]] {
         lassign $key root level
         puts $out [format "%-8s %5s %6d %9d %10.1f %12.1f %9.1f" $root $level {*}[dict get $summary $key]]
+        set total [lmap sum $total value [dict get $summary $key] {expr {$sum + $value}}]
     }
+    puts $out [format "%-8s %5s %6d %9d %10.1f %12.1f %9.1f" all "" {*}$total]
 
     puts $out ""
     puts $out [format "%-60s %-8s %5s %-60s %6s %9s %10s %8s %6s %s" net clock level driver fanout \

@@ -122,13 +122,18 @@ Other targets:
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
 | `make views` | GDS, abstract LEF and a timing model for SS and FF |
+| `make clock_layer_report` | Clock nets above the leaves with their tree level and wire on M6/M7, as pin access and elsewhere |
+| `make transition_report` | Worst data and clock transitions at SS and FF on the extracted wires |
+| `make handoff` | Hand-off folder from the final database: views, netlists, SPEF, SDC and timing report of each mode and corner, the reports above, a manifest |
+| `make handoff_sdc_check` | Each hand-off SDC read in a plain OpenSTA session, and its slack against its report |
 | `make gds_image` | Picture of the routed block from its GDS (runs/route.png) |
 | `make check_final` | SLVT share, derate grade of both SDC files, slews at SS and FF, clock layers, routed keep-out |
 | `make gate_checks` | Scan shift through every chain and the four-state reset check on the final netlist |
 | `make signoff` | Everything above from a clean checkout, then the sign-off command in full |
 
 Each check of the project's own (`check_floorplan`, `check_outline`,
-`check_final`, `scan_shift`, `reset_check`) has a `_broken` target that
+`check_final`, `scan_shift`, `reset_check`, `clock_layer_report`,
+`transition_report`, `handoff_sdc_check`) has a `_broken` target that
 runs it on a deliberately wrong input and passes only when it fails. These
 scripts cover only what the sign-off command does not measure.
 
