@@ -315,117 +315,11 @@ foreach net [sta::find_all_clk_nets] {
 if {![dict size $clock_nets]} { give_up "no clock reaches a net of $design" }
 
 # ===========================================================================
-# Parasitics
-# ===========================================================================
-
-if {"slew" in $groups || "arcs" in $groups} {
-    if {$parasitics eq "extract"} {
-        set rules [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
-        set spef  [file join $reports final_$corner.spef]
-        if {![file readable $rules]} { give_up "cannot read $rules" }
-        define_process_corner -ext_model_index 0 X
-        if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-            give_up "extraction failed: $message"
-        }
-        write_spef $spef
-        read_spef $spef
-        set parasitics_source "parasitics extracted from the routed wires into $spef"
-    } elseif {$parasitics eq "placement"} {
-        source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
-        estimate_parasitics -placement
-        set parasitics_source "parasitics estimated from placement, not from routed wires"
-    } else {
-        if {![file readable $parasitics]} { give_up "cannot read $parasitics" }
-        read_spef $parasitics
-        set parasitics_source "parasitics read from $parasitics"
-    }
-
-    puts "check_final: $parasitics_source"
-
-    # Every net with a load must carry parasitics, or its slew is that of a
-    # bare pin. Outputs left open have none.
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-        give_up "cannot read the parasitic annotation report"
-    }
-    set bare {}
-    foreach line [lrange [split $annotation \n] 1 end] {
-        if {![regexp {^\s+(\S+)$} $line -> name]} continue
-        set net [[sta_pin $name] net]
-        if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-            lappend bare $name
-        }
-    }
-    if {[llength $bare] && $parasitics ne "placement"} {
-        give_up "[llength $bare] drivers of loaded nets have no parasitics [lrange $bare 0 2]"
-    }
-}
-
-# ===========================================================================
-# Transitions
-# ===========================================================================
-
-# The slew of a net is the worst maximum slew at any of its pins. Nets go
-# by their database names, which keep the escapes that the timer drops.
-if {"slew" in $groups} {
-    sta::find_delays
-    set worst      [dict create]
-    set pins_over  [dict create data 0 clock 0]
-    set pins [concat [get_pins */*] [lmap port [get_ports *] {sta::get_port_pin $port}]]
-    foreach pin $pins {
-        set slew [get_property $pin slew_max]
-        set net  [$pin net]
-        if {$slew eq "" || $net eq "NULL"} continue
-        set name [[sta::sta_to_db_net $net] getName]
-        set kind [expr {[dict exists $clock_nets $name] ? "clock" : "data"}]
-        if {$slew > [set ${kind}_slew_limit]} { dict incr pins_over $kind }
-        if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 0]} {
-            dict set worst $name [list $slew [get_full_name $pin]]
-        }
-    }
-
-    set table [file join $reports transitions_$corner.rpt]
-    set out [open $table w]
-    puts $out "Transitions of sch_plane at [string toupper $corner], $role grade, $parasitics_source"
-    puts $out "The slew of a net is the worst maximum slew at any of its pins, in ps."
-    set verdicts {}
-    set listings {}
-    foreach kind {data clock} {
-        set limit [set ${kind}_slew_limit]
-        set rows {}
-        set over 0
-        dict for {name entry} $worst {
-            if {[dict exists $clock_nets $name] != ($kind eq "clock")} continue
-            lappend rows [list $name {*}$entry]
-            if {[lindex $entry 0] > $limit} { incr over }
-        }
-        if {![llength $rows]} { give_up "no $kind net has a slew" }
-        set rows [lsort -real -decreasing -index 1 $rows]
-        lassign [lindex $rows 0] top_net top_slew
-        set detail [format "%d of %d %s nets over %.0f ps (%d pins), worst %.1f ps on %s" \
-            $over [llength $rows] $kind $limit [dict get $pins_over $kind] $top_slew $top_net]
-        report slew_${kind}_$corner [expr {$over == 0}] $detail
-        lappend verdicts [format "verdict %-5s %s  %s" $kind [expr {$over ? "FAIL" : "PASS"}] $detail]
-
-        lappend listings "" "Worst $kind nets, limit [format %.0f $limit] ps" \
-            [format "%-60s %8s %8s  %-60s %s" net slew margin "worst pin" driver]
-        foreach row [lrange $rows 0 [expr {$worst_count - 1}]] {
-            lassign $row name slew pin
-            set driver [net_driver [$block findNet $name]]
-            lappend listings [format "%-60s %8.1f %8.1f  %-60s %s" $name $slew [expr {$limit - $slew}] $pin $driver]
-        }
-    }
-    puts $out [join $verdicts \n]
-    puts $out [join $listings \n]
-    close $out
-    puts "check_final: transition report $table"
-}
-
-# ===========================================================================
 # Clock layers
 # ===========================================================================
+
+# The layers are read ahead of extraction, which drops the router's patch
+# shapes from the wires in memory.
 
 # Shapes of a routed wire: {segment layer box length} and {via bottom top box}
 proc wire_shapes {wire} {
@@ -648,6 +542,115 @@ if {"layers" in $groups} {
     close $out
 
     report clock_layers $passed "$detail, report $table"
+}
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+
+if {"slew" in $groups || "arcs" in $groups} {
+    if {$parasitics eq "extract"} {
+        set rules [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
+        set spef  [file join $reports final_$corner.spef]
+        if {![file readable $rules]} { give_up "cannot read $rules" }
+        define_process_corner -ext_model_index 0 X
+        if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+            give_up "extraction failed: $message"
+        }
+        write_spef $spef
+        read_spef $spef
+        set parasitics_source "parasitics extracted from the routed wires into $spef"
+    } elseif {$parasitics eq "placement"} {
+        source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
+        estimate_parasitics -placement
+        set parasitics_source "parasitics estimated from placement, not from routed wires"
+    } else {
+        if {![file readable $parasitics]} { give_up "cannot read $parasitics" }
+        read_spef $parasitics
+        set parasitics_source "parasitics read from $parasitics"
+    }
+
+    puts "check_final: $parasitics_source"
+
+    # Every net with a load must carry parasitics, or its slew is that of a
+    # bare pin. Outputs left open have none.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+        give_up "cannot read the parasitic annotation report"
+    }
+    set bare {}
+    foreach line [lrange [split $annotation \n] 1 end] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set net [[sta_pin $name] net]
+        if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            lappend bare $name
+        }
+    }
+    if {[llength $bare] && $parasitics ne "placement"} {
+        give_up "[llength $bare] drivers of loaded nets have no parasitics [lrange $bare 0 2]"
+    }
+}
+
+# ===========================================================================
+# Transitions
+# ===========================================================================
+
+# The slew of a net is the worst maximum slew at any of its pins. Nets go
+# by their database names, which keep the escapes that the timer drops.
+if {"slew" in $groups} {
+    sta::find_delays
+    set worst      [dict create]
+    set pins_over  [dict create data 0 clock 0]
+    set pins [concat [get_pins */*] [lmap port [get_ports *] {sta::get_port_pin $port}]]
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        set net  [$pin net]
+        if {$slew eq "" || $net eq "NULL"} continue
+        set name [[sta::sta_to_db_net $net] getName]
+        set kind [expr {[dict exists $clock_nets $name] ? "clock" : "data"}]
+        if {$slew > [set ${kind}_slew_limit]} { dict incr pins_over $kind }
+        if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 0]} {
+            dict set worst $name [list $slew [get_full_name $pin]]
+        }
+    }
+
+    set table [file join $reports transitions_$corner.rpt]
+    set out [open $table w]
+    puts $out "Transitions of sch_plane at [string toupper $corner], $role grade, $parasitics_source"
+    puts $out "The slew of a net is the worst maximum slew at any of its pins, in ps."
+    set verdicts {}
+    set listings {}
+    foreach kind {data clock} {
+        set limit [set ${kind}_slew_limit]
+        set rows {}
+        set over 0
+        dict for {name entry} $worst {
+            if {[dict exists $clock_nets $name] != ($kind eq "clock")} continue
+            lappend rows [list $name {*}$entry]
+            if {[lindex $entry 0] > $limit} { incr over }
+        }
+        if {![llength $rows]} { give_up "no $kind net has a slew" }
+        set rows [lsort -real -decreasing -index 1 $rows]
+        lassign [lindex $rows 0] top_net top_slew
+        set detail [format "%d of %d %s nets over %.0f ps (%d pins), worst %.1f ps on %s" \
+            $over [llength $rows] $kind $limit [dict get $pins_over $kind] $top_slew $top_net]
+        report slew_${kind}_$corner [expr {$over == 0}] $detail
+        lappend verdicts [format "verdict %-5s %s  %s" $kind [expr {$over ? "FAIL" : "PASS"}] $detail]
+
+        lappend listings "" "Worst $kind nets, limit [format %.0f $limit] ps" \
+            [format "%-60s %8s %8s  %-60s %s" net slew margin "worst pin" driver]
+        foreach row [lrange $rows 0 [expr {$worst_count - 1}]] {
+            lassign $row name slew pin
+            set driver [net_driver [$block findNet $name]]
+            lappend listings [format "%-60s %8.1f %8.1f  %-60s %s" $name $slew [expr {$limit - $slew}] $pin $driver]
+        }
+    }
+    puts $out [join $verdicts \n]
+    puts $out [join $listings \n]
+    close $out
+    puts "check_final: transition report $table"
 }
 
 # ===========================================================================
