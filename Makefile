@@ -503,13 +503,16 @@ $(HANDOFF)/sch_plane_physical.v: $(FINAL_READY)
 	NETLIST_PHYSICAL=keep $(MAKE) --no-print-directory gate_netlist NETLIST=$@ OUT=$(BUILD)/gate/physical
 
 # Everything that the chip needs from the final database in one folder,
-# with a manifest of checksums and the commit that built it. The views are
+# with a manifest of checksums and the commit that the target started
+# from. The views are
 # built and copied first. Every check then runs even when an earlier one
 # fails, the manifest is written, and the target fails at the end if a
 # check failed or could not run.
 .PHONY: handoff
 handoff: $(FINAL_READY)
 	@mkdir -p $(HANDOFF)/reports $(LOGS)
+	@{ git rev-parse HEAD; git diff --quiet HEAD -- flow Makefile || echo ', with uncommitted changes to the flow'; } \
+	    | paste -s -d '' > $(LOGS)/handoff_commit.txt
 	$(MAKE) --no-print-directory -o $(FINAL)/6_final.odb views
 	$(MAKE) --no-print-directory $(HANDOFF)/sch_plane.v $(HANDOFF)/sch_plane_physical.v handoff_timing
 	cp $(FINAL)/6_final.gds $(HANDOFF)/sch_plane.gds
@@ -525,7 +528,7 @@ handoff: $(FINAL_READY)
 	grep -h -E "^check |^check_[a-z_]+: cannot" $(LOGS)/handoff_checks.log > $(HANDOFF)/reports/checks.txt; \
 	{ echo "# sch_plane hand-off from $(FINAL)/6_final.odb"; \
 	  echo "# database sha256 $$(sha256sum < $(FINAL)/6_final.odb | cut -d' ' -f1)"; \
-	  echo "# commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- flow Makefile || echo ', with uncommitted changes to the flow')"; \
+	  echo "# commit $$(cat $(LOGS)/handoff_commit.txt), as the target started"; \
 	  echo "# written $$(date -u +%Y-%m-%dT%H:%MZ)"; \
 	  ( cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum ); } > $(HANDOFF)/MANIFEST.new; \
 	mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST; \
