@@ -766,3 +766,152 @@ excerpt of the run is in runs/excerpts/signoff_run9.txt.
   chain (section 10), which ends the shift hold miss at ``scan_in[12]``.
 - 12 clock nets miss the 80 ps transition at SS, up to 161.5 ps, on the
   readers' lane clocks.
+
+18. Hand-off of run 9
+=====================
+
+``make handoff`` ran on a copy of run 9's final database (6_final.odb,
+6_final.spef and 6_final.gds of section 15, unchanged) with the flow of
+commit ``5d0ab0f``, one thread a session. It wrote the abstract and both
+timing models again, both netlists, a timing report and a plain SDC for
+each mode at SS, TT and FF, the clock-layer and transition reports, and
+the manifest, into build/sch_plane/handoff.
+
+Two faults were found on the way. With the kit's sequential views,
+``shift`` left every register behind a clock gate untimed, because the
+kit's ICG arc from CLK to GCLK carries the condition ENA or SE, and
+OpenSTA passes no clock edge through it once ``scan_en`` is held at 1.
+The mean clock arrival was then taken over the free registers alone, the
+helper chose another reference register for the port budgets, and hold
+at ``scan_in[12]`` read -61.1 ps at SS against sign-off's -67.0 ps. The
+timing sessions now read run-time copies of the sequential views without
+that condition, and give sign-off's figure and reference register. The
+abstract obstructed every layer over the whole outline, the keep-out
+included, so the chip could not have placed its monitor there.
+``write_views.tcl`` now cuts the keep-out out of the implant and M1 to
+M7 obstructions, and leaves M8 and M9 whole for the block's straps.
+
+The timing of each mode and corner, with the grade of its role, is
+listed below. Every figure that sign-off's run of section 16 also gives
+is the same, with the same endpoint counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 16 14 14 14
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Setup misses
+     - Hold (ps)
+     - Hold misses
+   * - func
+     - SS
+     - -135.4
+     - -42,505.7
+     - 1,185
+     - +12.9
+     - 0
+   * - func
+     - TT
+     - +259.6
+     - 0
+     - 0
+     - +15.9
+     - 0
+   * - func
+     - FF
+     - +363.1
+     - 0
+     - 0
+     - -8.5
+     - 6
+   * - shift
+     - SS
+     - +3,991.7
+     - 0
+     - 0
+     - -67.0
+     - 1
+   * - shift
+     - TT
+     - +4,281.3
+     - 0
+     - 0
+     - -38.0
+     - 1
+   * - shift
+     - FF
+     - +4,419.1
+     - 0
+     - 0
+     - -33.0
+     - 7
+
+The clock-layer report gives each of the 5,309 clock nets above the
+leaves its level in the tree (0 at the clock port, 12 at most) and its
+wire on M6 and M7, as pin access and elsewhere (``runs/excerpts/
+clock_layers_handoff_run9.txt``):
+
+::
+
+   clock    level   nets  with off  on layers   pin access       off
+   core_clk     8     64        55     4955.2        229.6     444.5
+   core_clk     9    861       351     2344.9        679.4     558.7
+   core_clk    10   1595       805      513.7        691.9     866.5
+   core_clk    11   1622       890    12490.3       1447.9    2497.1
+   core_clk    12   1072       534     2292.4        596.2     786.1
+   all              5309      2681    25084.4       3710.0    5233.1
+
+It finds 2,681 nets with shapes off M6 and M7 beyond pin access, worst
+91.92 um, where ``make check_final`` of section 16 found 2,674 and
+91.49 um. That check read the layers after extracting the parasitics in
+the same session, and extraction drops the router's patch shapes from
+the wires in memory: run again with extraction first, the new report
+gave 2,674 and 91.49 um on the same database. ``check_final.tcl`` now
+reads the layers ahead of extraction, so both targets judge the wires as
+the database and the GDS hold them.
+
+The transition reports, on the finish stage's SPEF, give run 9's figures
+of ``make check_final`` again and count the pins as well
+(``runs/excerpts/transitions_handoff_run9.txt``):
+
+::
+
+   check slew_data_ss     FAIL  261 of 184062 data nets over 150 ps (1407 pins), worst 315.4 ps on net36620
+   check slew_clock_ss    FAIL  12 of 9535 clock nets over 80 ps (50 pins), worst 161.5 ps on clknet_2_3__leaf_g_input\[2\].u_reader.lane_clk
+   check slew_data_ff     FAIL  37 of 184062 data nets over 150 ps (319 pins), worst 292.7 ps on net46919
+   check slew_clock_ff    FAIL  8 of 9535 clock nets over 80 ps (27 pins), worst 156.1 ps on clknet_2_3__leaf_g_input\[2\].u_reader.lane_clk
+
+Sign-off counted 1,408 data pins at SS and 320 at FF. The one pin more
+at each corner was not traced.
+
+Each of the six SDC files read without a warning in a plain OpenSTA
+session on the hand-off netlist, with ``source`` refused and the corner
+role unset, held every command of the file and nothing more, and with
+the SPEF gave the slack of its own report to 0.1 ps:
+
+::
+
+   check sdc_sch_plane_func_ss PASS  3991 commands, 2 clocks, read at SS in a plain session, setup -135.4 and hold 12.9 ps with 6_final.spef; 0 faults {}
+   check sdc_sch_plane_shift_ff PASS  3982 commands, 1 clocks, read at FF in a plain session, setup 4419.1 and hold -33.0 ps with 6_final.spef; 0 faults {}
+
+The new checks each failed on their broken inputs, and stopped on a
+missing one, as they must: ``clock_layer_report_broken`` (M6 alone
+allowed, 1,453 nets failing, and a layer M10 that the kit lacks),
+``transition_report_broken`` (data passing at 1,000 ps and clocks failing
+at 10 ps, and a missing SPEF) and ``handoff_sdc_check_broken`` (a copy
+that sources the sign-off helper, the project's own SDC, which stops
+without the corner role, the functional SDC against the shift report's
+slack, and a missing netlist).
+
+``make handoff`` wrote every view and ran every check, and failed at the
+end because the clock-layer and transition checks fail on this block.
+The hand-off is therefore built, but not from a signed-off block. Not
+checked: the GDS is run 9's own, copied and not streamed again; the
+abstract and the timing models were not read by a chip-level tool; the
+netlist with physical cells was not compared with the GDS; the timing
+models were not compared with the flat timing of the reports. The
+``gate_netlist`` target runs OpenROAD with four threads of its own,
+which writing a netlist does not use.
