@@ -22,7 +22,7 @@ signed off, because its sign-off run ended with ``SIGNOFF FAIL``
 (section 12). Every figure below names the run that made it. "Run 9" is
 the finish stage or the sign-off run of run 9, and "hand-off of run 9" is
 ``make handoff`` on run 9's final database with the flow of commit
-``5d0ab0f`` (*sch_plane clock tree and routing*, section 18).
+``80eda3a`` (*sch_plane clock tree and routing*, section 18).
 
 2. Views
 ========
@@ -68,11 +68,12 @@ plain values only, among them the derates of the grade and the register
 that stands for the mean clock arrival of each clock, which can differ
 between corners. It needs nothing of the sign-off installation. Times
 are in ps and capacitances in fF, so it must be read after the kit's
-Liberty, and its ``set_units`` line warns otherwise. ``make handoff_sdc_check`` reads each
-file in a plain OpenSTA session on sch_plane.v, with ``source`` refused,
-checks that the session holds every command of the file and nothing more,
-and, with the SPEF, that it gives the worst setup and hold slack of the
-timing report of the same mode and corner.
+Liberty, and its ``set_units`` line warns otherwise.
+``make handoff_sdc_check`` reads each file in a plain OpenSTA session on
+sch_plane.v, with ``source`` refused, checks that the session holds every
+command of the file and nothing more, and, with the SPEF, that it gives
+the worst setup and hold slack of the timing report of the same mode and
+corner.
 
 3. Outline and keep-out
 =======================
@@ -387,7 +388,8 @@ chain of the final netlist with this list, and passed on run 9.
 
 The block is implemented and checked at the end-of-life grade of the
 *sch_plane design specification*, section 8, with setup at SS (0.63 V,
-100 C) and hold at FF and SS. The derates are listed below as late and early factors.
+100 C) and hold at FF and SS. The derates are listed below as late and
+early factors.
 
 ======  ==========  ===========  ==========  ===========
 Corner  Data cells  Clock cells  Nets        SRAM cells
@@ -443,16 +445,16 @@ as their LEF pins. Their Liberty is a typical view only, read at every
 corner with the SRAM derates of section 9, so every path through an SRAM
 in the reports and the timing models is an estimate, as are the power and
 IR drop of section 5. The one extraction rule set of the kit serves every
-corner.
+corner. The timing models are abstracts of the ``func`` mode only. The
+netlist with physical cells carries the supply pins, and is meant for
+layout comparison.
 
 The kit's clock gates (ICG) time CLK to GCLK only under the condition
 that ENA or SE is 1, and OpenSTA passes no clock edge through that arc
 once ``scan_en`` is held at 1, which would leave every gated register
 untimed in ``shift``. The timing reports and the SDC check therefore read
 run-time copies of the kit's sequential views with that condition
-removed, and a chip-level session must do the same for ``shift``. The netlist with physical cells carries the supply pins, and is
-meant for layout comparison. The timing models are abstracts of the
-``func`` mode only.
+removed, and a chip-level session must do the same for ``shift``.
 
 12. Status
 ==========

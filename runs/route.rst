@@ -775,7 +775,10 @@ excerpt of the run is in runs/excerpts/signoff_run9.txt.
 commit ``5d0ab0f``, one thread a session. It wrote the abstract and both
 timing models again, both netlists, a timing report and a plain SDC for
 each mode at SS, TT and FF, the clock-layer and transition reports, and
-the manifest, into build/sch_plane/handoff.
+the manifest, into build/sch_plane/handoff. It ran once more from commit
+``80eda3a``, which changed no script that writes a view, so that only
+the checks ran again and the manifest names that commit
+(``runs/excerpts/handoff_run9.txt``).
 
 Two faults were found on the way. With the kit's sequential views,
 ``shift`` left every register behind a clock gate untimed, because the

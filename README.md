@@ -45,7 +45,7 @@ from run 9, with the flow of commit `d255e83`, and its full sign-off run
 | Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`) | run 9, sign-off |
 | Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps | run 9, sign-off |
 | Clock transition | at most 80 ps | 12 clock nets over at SS, worst 161.5 ps | run 9, `make check_final` |
-| Clock nets above the leaves on M6 and M7 | beyond pin access | 2,649 of 5,309 nets leave them, 5,233 of their 34,029 um of wire | hand-off of run 9, `make clock_layer_report` (runs/route.rst, section 18) |
+| Clock nets above the leaves on M6 and M7 | beyond pin access | 2,649 of 5,309 nets leave them, 5,233 of their 34,029 um of wire | hand-off of run 9, `make clock_layer_report` |
 | SLVT share | at most 35% of cells | 7.7% | run 9, `make check_final` |
 | Utilization, routed | 52% at the outline | 56.8% | run 9, `make check_floorplan_final` |
 | Detailed routing | no violation | 3,107 router violations after iteration 5 | run 9, runs/route.rst |
@@ -71,6 +71,9 @@ sign-off's grid check passes. The next pass relieves M2 over the matcher at
 placement, adds a post-route repair, keeps the short clock nets above the
 leaves on M6 and M7, and moves the `hclk` segment of its chain away from
 `scan_in[12]`.
+`make handoff` builds the chip's views from run 9's final database, and
+its clock-layer and transition checks fail on it (*sch_plane clock tree
+and routing*, section 18, and the *sch_plane integration notes*).
 `BID_ENGINES` is 16, although 8 engines give the smaller
 count, because two auction rounds deliver 93.25% of a 90% uniform load in
 the bench (runs/synthesis.rst). The netlist holds about three times the
