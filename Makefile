@@ -381,12 +381,12 @@ check_outline_broken: $(BUILD)/scan_swap.odb
 # The reports and views of the hand-off read the final database as it
 # stands. finish builds it when it is missing, but it is never rebuilt for
 # them once it exists, because its stamp counts every stage before it.
-FINAL_READY    := $(if $(wildcard $(FINAL)/6_final.odb),,$(FINAL)/6_final.odb)
-HANDOFF        := $(BUILD)/handoff
-HANDOFF_MODES  := func shift
+FINAL_READY     := $(if $(wildcard $(FINAL)/6_final.odb),,$(FINAL)/6_final.odb)
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/sch_plane_$(mode)_$(corner).sdc))
-STA            := sta -no_init -no_splash -exit -threads $(THREADS)
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/sch_plane_$(mode)_$(corner).sdc))
+STA             := sta -no_init -no_splash -exit -threads $(THREADS)
 
 # Clock nets above the leaves with their level, wire on M6 and M7, pin
 # access and strays (reports/clock_layers.rpt)
@@ -504,10 +504,9 @@ $(HANDOFF)/sch_plane_physical.v: $(FINAL_READY)
 
 # Everything that the chip needs from the final database in one folder,
 # with a manifest of checksums and the commit that the target started
-# from. The views are
-# built and copied first. Every check then runs even when an earlier one
-# fails, the manifest is written, and the target fails at the end if a
-# check failed or could not run.
+# from. The views are built and copied first. Every check then runs even
+# when an earlier one fails, the manifest is written, and the target fails
+# at the end if a check failed or could not run.
 .PHONY: handoff
 handoff: $(FINAL_READY)
 	@mkdir -p $(HANDOFF)/reports $(LOGS)

@@ -2,8 +2,7 @@
 # check_handoff_sdc.tcl  Hand-off SDC in a plain OpenSTA session
 # ---------------------------------------------------------------------------
 
-# Run by sta, not openroad. Exits 0 on a pass, 1 on a failure and 2 when
-# the check cannot run.
+# Run by sta, not openroad, so that nothing of the flow is loaded.
 
 proc give_up {message} {
     puts "check_handoff_sdc: cannot run: $message"
