@@ -918,3 +918,10 @@ netlist with physical cells was not compared with the GDS; the timing
 models were not compared with the flat timing of the reports. The
 ``gate_netlist`` target runs OpenROAD with four threads of its own,
 which writing a netlist does not use.
+
+The ``views`` and ``check_final`` targets still depend on the final
+database through its stamp, which counts every stage before it, so on a
+copy of a database whose stamps differ from the checkout they start the
+flow again from synthesis. ``make handoff`` runs ``views`` with
+``-o build/sch_plane/final/6_final.odb``, and ``check_final_broken`` was
+run on the copy the same way.
