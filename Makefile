@@ -414,6 +414,167 @@ correlate: $(FINAL)/6_final.odb
 	    || { tail -5 $(LOGS)/correlate_estimate.log; exit 1; }
 	@cat $(BUILD)/reports/correlation_layers.txt
 
+# ===========================================================================
+# Hand-off
+# ===========================================================================
+
+# The reports and views of the hand-off read the final database as it
+# stands. finish builds it when it is missing, but it is never rebuilt for
+# them once it exists, because its stamp counts every stage before it.
+FINAL_READY     := $(if $(wildcard $(FINAL)/6_final.odb),,$(FINAL)/6_final.odb)
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/sch_plane_$(mode)_$(corner).sdc))
+STA             := sta -no_init -no_splash -exit -threads $(THREADS)
+
+# Clock nets above the leaves with their level, wire on M6 and M7, pin
+# access and strays (reports/clock_layers.rpt)
+.PHONY: clock_layer_report
+clock_layer_report: $(FINAL_READY)
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(FINAL_INPUTS) CHECK_CORNER=ss CHECK_ONLY=layers $(CHECK_FINAL) > $(LOGS)/clock_layer_report.log 2>&1 \
+	    || { grep "^check" $(LOGS)/clock_layer_report.log; exit 1; }
+	@grep "^check" $(LOGS)/clock_layer_report.log
+
+# Worst data and clock nets at SS and FF on the finish stage's extraction
+# (reports/transitions_ss.rpt and transitions_ff.rpt). Both corners run
+# even when the first fails.
+.PHONY: transition_report
+transition_report: $(FINAL_READY)
+	@mkdir -p $(LOGS) $(REPORTS)
+	status=0; for corner in ss ff; do \
+	    $(FINAL_INPUTS) CHECK_CORNER=$$corner CHECK_ONLY=slew CHECK_PARASITICS=$(FINAL)/6_final.spef $(CHECK_FINAL) \
+	        > $(LOGS)/transition_report_$$corner.log 2>&1 || status=1; \
+	    grep "^check" $(LOGS)/transition_report_$$corner.log; \
+	done; exit $$status
+
+# With every wire below M6 taken as pin access, only M7 wire can fail a
+# net once M6 alone is allowed, and the report must say so. A clock layer
+# that the technology lacks stops the check.
+.PHONY: clock_layer_report_broken
+clock_layer_report_broken: $(FINAL_READY)
+	@mkdir -p $(BUILD)/broken $(LOGS)
+	$(FINAL_INPUTS) CHECK_REPORTS=$(BUILD)/broken CHECK_CORNER=ss CHECK_ONLY=layers CHECK_CLOCK_LAYERS=M6 \
+	    CHECK_PIN_ACCESS_REACH=1000 $(CHECK_FINAL) > $(LOGS)/clock_layer_report_broken.log 2>&1; test $$? -eq 1
+	grep "^check clock_layers .*FAIL" $(LOGS)/clock_layer_report_broken.log
+	grep "^verdict FAIL" $(BUILD)/broken/clock_layers.rpt
+	$(FINAL_INPUTS) CHECK_REPORTS=$(BUILD)/broken CHECK_CORNER=ss CHECK_ONLY=layers CHECK_CLOCK_LAYERS="M6 M10" \
+	    $(CHECK_FINAL) > $(LOGS)/clock_layer_report_missing.log 2>&1; test $$? -eq 2
+	grep "^check_final: the technology has no layer M10" $(LOGS)/clock_layer_report_missing.log
+	@echo "clock_layer_report failed on both broken inputs, as it must"
+
+# At limits of 1,000 ps for data and 10 ps for clocks the data class must
+# pass and the clock class fail, each with its verdict in the report. A
+# parasitics file that is missing stops the check.
+.PHONY: transition_report_broken
+transition_report_broken: $(FINAL_READY)
+	@mkdir -p $(BUILD)/broken $(LOGS)
+	$(FINAL_INPUTS) CHECK_REPORTS=$(BUILD)/broken CHECK_CORNER=ss CHECK_ONLY=slew CHECK_PARASITICS=$(FINAL)/6_final.spef \
+	    CHECK_DATA_SLEW_LIMIT=1000 CHECK_CLOCK_SLEW_LIMIT=10 $(CHECK_FINAL) > $(LOGS)/transition_report_broken.log 2>&1; test $$? -eq 1
+	grep "^check slew_data_ss .*PASS" $(LOGS)/transition_report_broken.log
+	grep "^check slew_clock_ss .*FAIL" $(LOGS)/transition_report_broken.log
+	grep "^verdict data  PASS" $(BUILD)/broken/transitions_ss.rpt
+	grep "^verdict clock FAIL" $(BUILD)/broken/transitions_ss.rpt
+	$(FINAL_INPUTS) CHECK_REPORTS=$(BUILD)/broken CHECK_CORNER=ss CHECK_ONLY=slew CHECK_PARASITICS=$(BUILD)/broken/missing.spef \
+	    $(CHECK_FINAL) > $(LOGS)/transition_report_missing.log 2>&1; test $$? -eq 2
+	grep "^check_final: cannot read .*missing.spef" $(LOGS)/transition_report_missing.log
+	@echo "transition_report failed on both broken inputs, as it must"
+
+# Setup and hold of each mode at SS, TT and FF with the grade of the
+# corner's role, and the constraints of that session written back as plain
+# SDC, a session each
+$(HANDOFF)/sdc/sch_plane_%.sdc: $(FINAL_READY) $(SCRIPTS)/handoff_timing.tcl flow/sdc/sch_plane_func.sdc flow/sdc/sch_plane_shift.sdc
+	@mkdir -p $(LOGS)
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF) \
+	    $(OPENROAD) $(SCRIPTS)/handoff_timing.tcl > $(LOGS)/handoff_timing_$*.log 2>&1 \
+	    || { tail -5 $(LOGS)/handoff_timing_$*.log; exit 1; }
+	@grep "^timing " $(LOGS)/handoff_timing_$*.log
+
+.PHONY: handoff_timing
+handoff_timing: $(HANDOFF_SDCS)
+
+# Each hand-off SDC must read without a warning in a plain OpenSTA session
+# on the hand-off netlist, with source refused, and the session must hold
+# what the file says. With the hand-off SPEF and the sequential views that
+# the report read, it must give the worst setup and hold slack of its own
+# timing report.
+SDC_CHECK = CHECK_SDC=$(HANDOFF)/sdc/sch_plane_$(1).sdc CHECK_NETLIST=$(HANDOFF)/sch_plane.v \
+            CHECK_CORNER=$(lastword $(subst _, ,$(1))) CHECK_SPEF=$(FINAL)/6_final.spef CHECK_SEQ_DIR=$(BUILD)/liberty \
+            CHECK_REPORT=$(HANDOFF)/timing/sch_plane_$(2).rpt $(STA) $(SCRIPTS)/check_handoff_sdc.tcl
+
+.PHONY: handoff_sdc_check
+handoff_sdc_check: $(HANDOFF_SDCS) $(HANDOFF)/sch_plane.v
+	@mkdir -p $(LOGS)
+	status=0; \
+	$(foreach name,$(basename $(notdir $(HANDOFF_SDCS))),$(call SDC_CHECK,$(name:sch_plane_%=%),$(name:sch_plane_%=%)) \
+	    > $(LOGS)/check_$(name).log 2>&1 || status=1; grep "^check" $(LOGS)/check_$(name).log; ) \
+	exit $$status
+
+# A copy of a hand-off SDC that sources the sign-off helper must fail, as
+# must the project's own SDC, which needs the corner role, and the
+# functional SDC at SS against the shift report's slack. A netlist that is
+# missing stops the check.
+.PHONY: handoff_sdc_check_broken
+handoff_sdc_check_broken: $(HANDOFF)/sdc/sch_plane_func_ss.sdc $(HANDOFF)/sdc/sch_plane_shift_ss.sdc $(HANDOFF)/sch_plane.v
+	@mkdir -p $(BUILD)/broken $(LOGS)
+	sed '/^set_units/a source /opt/signoff/sdc.tcl' $(HANDOFF)/sdc/sch_plane_func_ss.sdc > $(BUILD)/broken/sch_plane_helper.sdc
+	CHECK_SDC=$(BUILD)/broken/sch_plane_helper.sdc CHECK_NETLIST=$(HANDOFF)/sch_plane.v CHECK_CORNER=ss \
+	    $(STA) $(SCRIPTS)/check_handoff_sdc.tcl > $(LOGS)/handoff_sdc_check_broken.log 2>&1; test $$? -eq 1
+	grep "^check sdc_sch_plane_helper .*FAIL.*line 5: source is not an SDC command.*source /opt/signoff/sdc.tcl is refused" \
+	    $(LOGS)/handoff_sdc_check_broken.log
+	CHECK_SDC=flow/sdc/sch_plane_func.sdc CHECK_NETLIST=$(HANDOFF)/sch_plane.v CHECK_CORNER=ss \
+	    $(STA) $(SCRIPTS)/check_handoff_sdc.tcl > $(LOGS)/handoff_sdc_check_project.log 2>&1; test $$? -eq 1
+	grep "^check sdc_sch_plane_func .*FAIL.*SIGNOFF_ROLE is not set" $(LOGS)/handoff_sdc_check_project.log
+	$(call SDC_CHECK,func_ss,shift_ss) > $(LOGS)/handoff_sdc_check_slack.log 2>&1; test $$? -eq 1
+	grep "^check sdc_sch_plane_func_ss .*FAIL.*setup slack .* the report has" $(LOGS)/handoff_sdc_check_slack.log
+	CHECK_SDC=flow/sdc/sch_plane_func.sdc CHECK_NETLIST=$(BUILD)/broken/missing.v CHECK_CORNER=ss \
+	    $(STA) $(SCRIPTS)/check_handoff_sdc.tcl > $(LOGS)/handoff_sdc_check_missing.log 2>&1; test $$? -eq 2
+	grep "^check_handoff_sdc: cannot run: cannot read .*missing.v" $(LOGS)/handoff_sdc_check_missing.log
+	@echo "check_handoff_sdc failed on every broken input, as it must"
+
+# Netlists without and with the physical cells, from the final database
+$(HANDOFF)/sch_plane.v: $(FINAL_READY)
+	@mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory gate_netlist NETLIST=$@ OUT=$(BUILD)/gate
+
+$(HANDOFF)/sch_plane_physical.v: $(FINAL_READY)
+	@mkdir -p $(HANDOFF)
+	NETLIST_PHYSICAL=keep $(MAKE) --no-print-directory gate_netlist NETLIST=$@ OUT=$(BUILD)/gate/physical
+
+# Everything that the chip needs from the final database in one folder,
+# with a manifest of checksums and the commit that the target started
+# from. The views are built and copied first. Every check then runs even
+# when an earlier one fails, the manifest is written, and the target fails
+# at the end if a check failed or could not run.
+.PHONY: handoff
+handoff: $(FINAL_READY)
+	@mkdir -p $(HANDOFF)/reports $(LOGS)
+	@{ git rev-parse HEAD; git diff --quiet HEAD -- flow Makefile || echo ', with uncommitted changes to the flow'; } \
+	    | paste -s -d '' > $(LOGS)/handoff_commit.txt
+	$(MAKE) --no-print-directory -o $(FINAL)/6_final.odb views
+	$(MAKE) --no-print-directory $(HANDOFF)/sch_plane.v $(HANDOFF)/sch_plane_physical.v handoff_timing
+	cp $(FINAL)/6_final.gds $(HANDOFF)/sch_plane.gds
+	cp $(FINAL)/sch_plane.lef $(FINAL)/sch_plane_ss.lib $(FINAL)/sch_plane_ff.lib $(HANDOFF)/
+	cp $(FINAL)/6_final.spef $(HANDOFF)/sch_plane.spef
+	cp $(CHAINS) $(HANDOFF)/scan_chains.txt
+	status=0; \
+	$(MAKE) --no-print-directory clock_layer_report > $(LOGS)/handoff_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory transition_report >> $(LOGS)/handoff_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory handoff_sdc_check >> $(LOGS)/handoff_checks.log 2>&1 || status=1; \
+	cp $(REPORTS)/clock_layers.rpt $(REPORTS)/transitions_ss.rpt $(REPORTS)/transitions_ff.rpt $(HANDOFF)/reports/ \
+	    || status=1; \
+	grep -h -E "^check |^check_[a-z_]+: cannot" $(LOGS)/handoff_checks.log > $(HANDOFF)/reports/checks.txt; \
+	{ echo "# sch_plane hand-off from $(FINAL)/6_final.odb"; \
+	  echo "# database sha256 $$(sha256sum < $(FINAL)/6_final.odb | cut -d' ' -f1)"; \
+	  echo "# commit $$(cat $(LOGS)/handoff_commit.txt), as the target started"; \
+	  echo "# written $$(date -u +%Y-%m-%dT%H:%MZ)"; \
+	  ( cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum ); } > $(HANDOFF)/MANIFEST.new; \
+	mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST; \
+	cat $(HANDOFF)/reports/checks.txt; \
+	if [ $$status -ne 0 ]; then echo "handoff: written to $(HANDOFF), but a check failed or could not run"; fi; \
+	exit $$status
+
 .PHONY: clean_layout
 clean_layout:
 	rm -rf $(BUILD)/*.odb $(STAMPS)/floorplan $(STAMPS)/pdn $(STAMPS)/tapcell \

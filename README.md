@@ -45,7 +45,7 @@ from run 9, with the flow of commit `d255e83`, and its full sign-off run
 | Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`) | run 9, sign-off |
 | Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps | run 9, sign-off |
 | Clock transition | at most 80 ps | 12 clock nets over at SS, worst 161.5 ps | run 9, `make check_final` |
-| Clock nets above the leaves on M6 and M7 | beyond pin access | 2,642 of 5,309 nets leave them, 15% of their wire | run 9, `make check_final` |
+| Clock nets above the leaves on M6 and M7 | beyond pin access | 2,649 of 5,309 nets leave them, 5,233 of their 34,029 um of wire | hand-off of run 9, `make clock_layer_report` |
 | SLVT share | at most 35% of cells | 7.7% | run 9, `make check_final` |
 | Utilization, routed | 52% at the outline | 56.8% | run 9, `make check_floorplan_final` |
 | Detailed routing | no violation | 3,107 router violations after iteration 5 | run 9, runs/route.rst |
@@ -71,6 +71,9 @@ sign-off's grid check passes. The next pass relieves M2 over the matcher at
 placement, adds a post-route repair, keeps the short clock nets above the
 leaves on M6 and M7, and moves the `hclk` segment of its chain away from
 `scan_in[12]`.
+`make handoff` builds the chip's views from run 9's final database, and
+its clock-layer and transition checks fail on it (*sch_plane clock tree
+and routing*, section 18, and the *sch_plane integration notes*).
 `BID_ENGINES` is 16, although 8 engines give the smaller
 count, because two auction rounds deliver 93.25% of a 90% uniform load in
 the bench (runs/synthesis.rst). The netlist holds about three times the
@@ -124,13 +127,18 @@ Other targets:
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
 | `make views` | GDS, abstract LEF and a timing model for SS and FF |
+| `make clock_layer_report` | Clock nets above the leaves with their tree level and wire on M6/M7, as pin access and elsewhere |
+| `make transition_report` | Worst data and clock transitions at SS and FF on the extracted wires |
+| `make handoff` | Hand-off folder from the final database: views, netlists, SPEF, SDC and timing report of each mode and corner, the reports above, a manifest |
+| `make handoff_sdc_check` | Each hand-off SDC read in a plain OpenSTA session, and its slack against its report |
 | `make gds_image` | Picture of the routed block from its GDS (runs/route.png) |
 | `make check_final` | SLVT share, derate grade of both SDC files, slews at SS and FF, clock layers, routed keep-out |
 | `make gate_checks` | Scan shift through every chain and the four-state reset check on the final netlist |
 | `make signoff` | Everything above from a clean checkout, then the sign-off command in full |
 
 Each check of the project's own (`check_floorplan`, `check_outline`,
-`check_final`, `scan_shift`, `reset_check`) has a `_broken` target that
+`check_final`, `scan_shift`, `reset_check`, `clock_layer_report`,
+`transition_report`, `handoff_sdc_check`) has a `_broken` target that
 runs it on a deliberately wrong input and passes only when it fails. These
 scripts cover only what the sign-off command does not measure.
 
