@@ -165,6 +165,21 @@ set route_threads          12
 set route_end_iteration    5
 
 # ===========================================================================
+# Post route
+# ===========================================================================
+
+# The stage shares the machine with other runs, so the repair and its
+# timing take four threads and the router six. The router's count stays
+# fixed, since its result depends on it.
+set post_route_repair_threads  4
+set post_route_threads         6
+# Iterations from 0 to 2 only route the nets without wires, and the later
+# ones clear violations, those left by the first routing included.
+set post_route_end_iteration   4
+# Reruns of the router after a pin without an access point (DRT-1231)
+set post_route_access_reruns   3
+
+# ===========================================================================
 # Legalization
 # ===========================================================================
 

@@ -1,0 +1,234 @@
+# ---------------------------------------------------------------------------
+# post_route.tcl  Repair on extracted parasitics and rerouting
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# ===========================================================================
+# Parasitics of the routed block
+# ===========================================================================
+
+set routed_spef [file join $build_dir detail_route.spef]
+set env(EXTRACT_DATABASE) [file join $build_dir detail_route.odb]
+set env(EXTRACT_SPEF)     $routed_spef
+exec openroad -no_init -no_splash -exit -threads $post_route_repair_threads \
+    [file join [file dirname [info script]] extract_routed.tcl] \
+    >& [file join $build_dir logs post_route_extract.log]
+
+open_stage detail_route
+set_thread_count $post_route_repair_threads
+puts "instances renamed apart from nets: [rename_cells_apart_from_nets]"
+
+read_spef -corner ss $routed_spef
+read_spef -corner ff $routed_spef
+
+# Pins over their limits at SS, counted from the violator report
+proc report_electrical {stage} {
+    global reports
+    set file [file join $reports ${stage}_electrical.txt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        -digits 1 -scenes ss > $file
+    set counts [dict create slew_data 0 slew_clock 0 capacitance 0 fanout 0]
+    set check ""
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        switch -regexp -- $line {
+            {^max slew}        { set check slew }
+            {^max capacitance} { set check capacitance }
+            {^max fanout}      { set check fanout }
+        }
+        if {![string match *(VIOLATED)* $line]} continue
+        if {$check eq "" || ![regexp {(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> limit]} {
+            error "violator line not understood in $file: $line"
+        }
+        if {$check eq "slew"} {
+            dict incr counts [expr {$limit < 100.0 ? "slew_clock" : "slew_data"}]
+        } else {
+            dict incr counts $check
+        }
+    }
+    close $channel
+    set text {}
+    dict for {key value} $counts {
+        lappend text $key $value
+    }
+    puts "electrical $stage ss $text"
+}
+
+report_corners routed
+report_electrical routed
+
+# ===========================================================================
+# Cells before the repair
+# ===========================================================================
+
+# Master, place and signal nets of each cell
+proc cell_states {block} {
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [[$term getMTerm] getName] [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
+
+set block  [ord::get_db_block]
+set before [cell_states $block]
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+set_dont_use $repair_dont_use
+unset_dont_use $hold_delay_cells
+
+# The layers and capacity of the global routing stage
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
+                   -clock  $clock_bottom_layer-$clock_top_layer
+set_global_routing_layer_adjustment M2 $route_adjustment_m2
+set_global_routing_layer_adjustment M3-M7 $route_adjustment_upper
+
+global_route -start_incremental
+
+repair_design -slew_margin $repair_slew_margin
+report_corners post_route_design
+
+repair_timing -setup -hold \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $hold_buffer_percent
+report_corners post_route_timing
+
+# ===========================================================================
+# Legalization
+# ===========================================================================
+
+# Only new and resized cells move. Every other placed cell is locked for the
+# legalization and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $legal_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ===========================================================================
+# Nets to reroute
+# ===========================================================================
+
+# A net is rerouted when a cell on it is new, removed, resized, moved or
+# had its pins swapped, before or after the repair.
+set after [cell_states $block]
+set dirty [dict create]
+set changed 0
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed
+    foreach {pin net} [lindex $state 3] {
+        dict set dirty $net 1
+    }
+    if {[dict exists $before $name]} {
+        foreach {pin net} [lindex [dict get $before $name] 3] {
+            dict set dirty $net 1
+        }
+    }
+}
+dict for {name state} $before {
+    if {[dict exists $after $name]} continue
+    incr changed
+    foreach {pin net} [lindex $state 3] {
+        dict set dirty $net 1
+    }
+}
+
+set unwired 0
+foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+puts "cells changed by the repair: $changed, nets unwired: $unwired"
+
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $reports congestion_post_route.rpt]
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+set_thread_count $post_route_threads
+
+# The router can stop on a pin without an access point on a net that the
+# repair did not touch. That net's wires are taken off too, and the router
+# runs again.
+for {set run 0} {1} {incr run} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc [file join $reports post_route_drc.rpt] \
+            -droute_end_iter $post_route_end_iteration \
+            -save_guide_updates \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $run >= $post_route_access_reruns} {
+        error "detailed routing failed: $message"
+    }
+    foreach {line pin} $pins {
+        set term [$block findITerm $pin]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "pin $pin without access point belongs to no net"
+        }
+        set wire [[$term getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "unwired for pin access: [[$term getNet] getName] at $pin"
+    }
+}
+puts "router violations: [drt::detailed_route_num_drvs]"
+
+save_stage post_route
+
+# ===========================================================================
+# Timing on the rerouted block
+# ===========================================================================
+
+# Extraction drops the router's patches, so it follows the saved database.
+set rerouted_spef [file join $build_dir post_route.spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $rerouted_spef
+read_spef -corner ss $rerouted_spef
+read_spef -corner ff $rerouted_spef
+
+report_corners post_route
+report_electrical post_route
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -format end -digits 1 -scenes ss > [file join $reports post_route_setup_ends.txt]
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 -scenes ff \
+    > [file join $reports post_route_hold_ends.txt]
