@@ -171,7 +171,12 @@ foreach name [dict keys $dirty] {
 }
 puts "cells changed by the repair: $changed, nets unwired: $unwired"
 
+# Routed around the detailed wires, the changed nets leave overflow, and
+# with the default of 50 iterations this step took three quarters of an
+# hour on run 9's routed database. It takes the count of the global routing
+# stage and keeps a congested result.
 global_route -end_incremental -allow_congestion \
+    -congestion_iterations $route_congestion_iterations \
     -congestion_report_file [file join $reports congestion_post_route.rpt]
 
 # ===========================================================================
