@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-open_stage detail_route
+open_stage post_route
 
 set final_dir [file join $build_dir final]
 set reports   [file join $build_dir reports]
