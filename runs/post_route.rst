@@ -1,0 +1,276 @@
+.. ---------------------------------------------------------------------------
+.. post_route.rst  Post-route repair on run 9's routed database
+.. ---------------------------------------------------------------------------
+
+=============================
+sch_plane post-route repair
+=============================
+
+1. Cause
+========
+
+Run 9's routed database had no repair after global routing. On parasitics
+extracted from its wires, setup at SS missed by 135.4 ps on 1,185
+endpoints, hold at FF by 19.9 ps, and 1,408 pins exceeded the 150 ps
+transition limit at SS, many of them scan enable pins of clock gates. The
+routed wires load the placement buffers far more than the estimates of
+global routing did (runs/route.rst, section 15). The fix is a repair on the
+extracted parasitics, followed by routing of the nets that it changed.
+
+2. Stage
+========
+
+``post_route`` runs between ``detail_route`` and ``finish``. It extracts
+the routed wires of ``detail_route.odb`` with the kit's RCX rules and reads
+the SPEF for SS and FF. It then runs ``repair_design`` against the SDC's
+transition limits, and ``repair_timing`` for setup and hold in ``func``,
+with the flow's dont-use list and the HB delay cells freed. New and resized
+cells are legalized with every other cell locked. Every net on a cell that
+is new, removed, resized, moved or pin-swapped loses its wires, incremental
+global routing routes those nets, and detailed routing runs with 6 threads
+to iteration 4. The stage writes ``post_route.odb``, extracts again and
+reports both corners, the transition, capacitance and fanout violators and
+the router's violations. Its settings are in the section Post route of
+``flow/settings.tcl``.
+
+Extraction of the input runs in a session of its own
+(``extract_routed.tcl``), because it orders every wire again and drops the
+router's patches. A probe on run 9's routed database counted 179,123 patch
+rectangles on half of the nets before extraction and none after it. The
+other half, marked as ordered, kept their 182,677 rectangles, but the
+extractor could not trace those nets (RCX-0114, net does not start from an
+iterm or a bterm), so marking the wires is no way around it.
+
+Before the SPEF is read, the 2,715 cells that carry the name of their output
+net (clock balance chains, scan hold cells) are renamed, as ``finish``
+does. In a first attempt without it, the SPEF reader took those nets' nodes
+for cell pins (STA-1652) and lost them, and the attempt was stopped.
+
+3. Trial on run 9's routed database
+===================================
+
+The stage script of commit ``ab52973`` ran on a copy of run 9's routed
+database, directly with ``openroad`` (not through make), on a machine
+shared with other runs. Its lines:
+
+::
+
+   instances renamed apart from nets: 2715
+   slack routed func ss setup -135.4 tns -42505.7 hold 14.8
+   slack routed func ff setup 343.8 tns 0.0 hold -19.9
+   electrical routed ss slew_data 1408 slew_clock 0 capacitance 0 fanout 0
+   [INFO RSZ-0034] Found 527 slew violations.
+   [INFO RSZ-0039] Resized 77 instances.
+   [INFO RSZ-0038] Inserted 524 buffers in 507 nets.
+   slack post_route_design func ss setup -164.5 tns -41234.8 hold 14.8
+   [INFO RSZ-0094] Found 1177 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 551 instances: 146 up, 0 up match, 0 down, 405 VT
+   [INFO RSZ-0043] Swapped pins on 39 instances.
+   [INFO RSZ-0049] Cloned 12 instances.
+   [INFO RSZ-0046] Found 522 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 485 hold buffers.
+   slack post_route_timing func ss setup 0.2 tns 0.0 hold 16.6
+   slack post_route_timing func ff setup 343.8 tns 0.0 hold 10.0
+   cells changed by the repair: 3613, nets unwired: 7298
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+The extracted figures of the input equal those of run 9's finish stage to
+the tenth of a picosecond. Legalization moved 1,553 cells, by 22.0 um at
+most, and HPWL rose from 1,450,784 to 1,451,315 um.
+
+The figures after the repair are the repair's own. The nets that it
+created or changed carry no parasitics until they are routed again
+(EST-0027, no estimated parasitics), so they are optimistic for those
+nets, and only extraction after rerouting gives the result.
+
+Incremental global routing ran its default 50 iterations over the changed
+nets for 47 to 49 minutes (bounded by the memory samples, since the log has
+no times) and kept a congested result. The stage now stops it
+after the 12 iterations of the global routing stage (commit ``0dfa9c0``),
+which has not been run. The congestion report named by
+``-congestion_report_file`` was not written.
+
+Detailed routing then took 12 minutes 23 seconds for pin access (10.0 GB)
+and 48 seconds for track assignment (12.1 GB), and its iteration 0 grew
+from 12.4 GB to 30.3 GB in its first 2 minutes 14 seconds:
+
+::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:02:14, memory = 30313.20 (MB).
+
+A minute later the machine had under 1 GB of memory left and 5.4 GB in
+swap, beside the full flow run and other jobs, so the run was stopped after
+1 hour 20 minutes, at 33.2 GB (maximum resident set). It left no
+``post_route.odb``.
+
+4. Results
+==========
+
+The table sets the routed database of run 9, extracted by this stage,
+against the repair's own timing. Nothing was measured after rerouting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 25
+
+   * - Figure
+     - Routed database, run 9
+     - After the repair
+   * - Setup WNS at SS
+     - -135.4 ps
+     - +0.2 ps (repair's timing)
+   * - Setup TNS at SS
+     - -42,505.7 ps
+     - 0.0 ps (repair's timing)
+   * - Hold at SS
+     - +14.8 ps
+     - +16.6 ps (repair's timing)
+   * - Hold at FF
+     - -19.9 ps
+     - +10.0 ps (repair's timing)
+   * - Pins over 150 ps at SS
+     - 1,408
+     - not measured
+   * - Router violations
+     - 3,107
+     - not reached
+   * - Runtime
+     - 1 h 54 min (12 threads)
+     - stopped after 1 h 20 min
+   * - Peak memory
+     - 47.7 GB (12 threads)
+     - 33.2 GB when stopped (6 threads)
+
+The router violations, runtime and memory of run 9 are those of its
+router (DRT-0199 and DRT-0267 in its log).
+The stage's runtime is its whole run up to the stop: about 15 minutes to
+the end of legalization, 47 to 49 minutes of incremental global routing
+and 16 minutes of detailed routing.
+
+5. Router memory
+================
+
+The router holds the supply's shapes as fixed shapes. Its shape counts
+(DRT-0033) match the supply's shapes in the database, counted by a script
+on run 9's routed database, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - Router's shapes
+     - Of the supply
+     - Of cells
+     - Other
+   * - M1
+     - 4,221,086
+     - 8,168
+     - 4,212,917
+     - 1
+   * - V1
+     - 6,982,590
+     - 6,507,199
+     - 475,391
+     - 0
+   * - M8
+     - 192,161
+     - 192,161
+     - 0
+     - 0
+   * - V8
+     - 146,096
+     - 146,096
+     - 0
+     - 0
+   * - M9
+     - 108,276
+     - 108,168
+     - 0
+     - 108
+
+The shapes of cells are their pins and obstructions, macros included. The
+few others were not identified.
+
+The supply's V1 cuts, between its M1 and M2 shapes, make up 93% of the
+router's V1 shapes, and the vias of the M8 and M9 mesh are a small share.
+How much memory the fixed shapes take was not measured.
+
+Most of the memory is taken during the iterations. Run 9's router grew from
+5.8 to 20.5 GB in the first 2 minutes of iteration 0 with 12 threads, and
+this stage's from 12.4 to 30.3 GB in the same time with 6 threads, so half
+the threads did not halve the growth. The session's timing data accounts
+for the higher start: a router-only session on the same database started
+iteration 0 at 4.9 GB.
+
+Two probes of the router alone compared the default allocator with
+``MALLOC_ARENA_MAX=2``. Each read run 9's routed database, took the wires
+off every 25th signal net (7,742 nets), and ran ``detailed_route
+-no_pin_access -droute_end_iter 0`` with 6 threads until it was stopped in
+iteration 0. CPU time stands for the work done. The figures are as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Default
+     - ``MALLOC_ARENA_MAX=2``
+   * - Growth in iteration 0
+     - 1.71 GB a CPU minute
+     - 0.73 GB a CPU minute
+   * - Resident at 10 CPU minutes
+     - 17.0 GB
+     - 9.8 GB
+   * - Cores in use
+     - 5.9
+     - 4.9
+   * - Stopped at
+     - 17.0 GB, 71 s into iteration 0
+     - 24.0 GB, 5 min into iteration 0
+
+Two arenas cut the growth for the same work to 43%, at a sixth less speed,
+so about half of what the router gains in its first minutes appears to be
+memory that glibc keeps in its per-thread arenas. The rest still grows steadily with the work done. In
+OpenROAD's detailed router every worker of a batch is released only when
+the whole batch ends, which would fit such growth; that was not shown here.
+Neither probe reached the end of iteration 0, so neither peak is known. The
+Makefile gives the post-route stage two arenas; detailed routing keeps the
+default.
+
+6. Not done and not checked
+===========================
+
+- Detailed routing was stopped in iteration 0, so there is no rerouted
+  database, no extracted timing after the repair, no transition count
+  after it, and no answer whether the incremental router clears the 3,107
+  violations left by run 9. The router's peak at 6 threads is not known.
+- Hold in ``shift`` was neither repaired nor checked. The installed SDC
+  helper refuses a second SDC in one session ("scan_in[15] already has an
+  input delay with a reference pin, which OpenSTA can't replace or
+  unset"), so the shift SDC cannot follow the functional one in the stage's
+  session. The functional repair times the scan inputs of ``core_clk``
+  registers too (its last hold endpoint was an SI pin), but not the
+  ``hclk`` segment under ``test_mode`` nor the scan ports.
+- The violator report at SS lists no pin above the 80 ps clock limit,
+  while the final checks count 12 clock nets above 80 ps (runs/route.rst,
+  section 17). The stage's clock count therefore does not see those nets,
+  and ``repair_design`` does not work on clock nets.
+- The rerun after DRT-1231 was exercised only with a stand-in for the
+  router, on the unrepaired database. The stand-in raised "Pin
+  hold55089/A does not have access point" once, and the stage took the
+  wires off that pin's net, ran it again and went on through the closing
+  extraction and reports, which gave the input's figures again. The real
+  router did not raise the error.
+- Cells whose only change is a threshold flavour (405 of the 551 resized
+  in the trial) keep their footprint and pins, yet the stage takes their
+  nets' wires off too. Keeping those wires would shorten the rerouting.
+- The limit of 12 incremental global routing iterations and the two malloc
+  arenas for the stage are untried in a full run. No make target of the
+  stage was run, and sign-off was not run.
+- DPL-0005 reports the legalization reach of ``legal_displacement``
+  ({1500 300}) as 27,777 sites and 1,111 rows, so the placer reads the pair
+  in microns, not in sites and rows as its comment in the settings says.
