@@ -120,6 +120,7 @@ Other targets:
 | `make check_floorplan` | Floorplan and scan targets on the placed database |
 | `make check_outline` | The outline against the 52% rule on the scan netlist |
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
+| `make post_route` | Setup, hold and transition repair on extracted parasitics, then routing of the changed nets |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
 | `make views` | GDS, abstract LEF and a timing model for SS and FF |
 | `make gds_image` | Picture of the routed block from its GDS (runs/route.png) |
