@@ -174,7 +174,7 @@ set route_end_iteration    5
 set post_route_repair_threads  4
 set post_route_threads         6
 # Iterations from 0 to 2 only route the nets without wires, and the later
-# ones clear violations, those left by the first routing included.
+# ones work on the violations, those left by the first routing included.
 set post_route_end_iteration   4
 # Reruns of the router after a pin without an access point (DRT-1231)
 set post_route_access_reruns   3
