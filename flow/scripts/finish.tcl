@@ -3,9 +3,10 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-open_stage detail_route
+open_stage post_route
 
 set final_dir [file join $build_dir final]
 set reports   [file join $build_dir reports]
@@ -34,17 +35,8 @@ check_placement -verbose
 # Names
 # ===========================================================================
 
-# The clock balance chains and the scan hold cells were created with the
-# names of their output nets, and netlist readers refuse a cell and a wire
-# of one name.
 set block   [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-    if {[$block findNet [$inst getName]] ne "NULL"} {
-        $inst rename "[$inst getName]_cell"
-        incr renamed
-    }
-}
+set renamed [rename_cells_apart_from_nets]
 puts "instances renamed apart from nets: $renamed"
 
 # ===========================================================================

@@ -125,6 +125,7 @@ Other targets:
 | `make check_floorplan` | Floorplan and scan targets on the placed database |
 | `make check_outline` | The outline against the 52% rule on the scan netlist |
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
+| `make post_route` | Setup, hold and transition repair on extracted parasitics, then routing of the changed nets |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
 | `make views` | GDS, abstract LEF and a timing model for SS and FF |
 | `make clock_layer_report` | Clock nets above the leaves with their tree level and wire on M6/M7, as pin access and elsewhere |
