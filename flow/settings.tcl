@@ -178,28 +178,28 @@ set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # ===========================================================================
 
 # The router runs alone on the machine, so it takes more threads than the
-# other stages. The count is fixed, because the result depends on it.
+# other stages. The count is fixed, because the result depends on it. It
+# runs with two malloc arenas (Makefile), which halved the growth of its
+# memory in a probe (runs/post_route.rst).
 set route_threads          12
-# The router stops after the iteration of this number, counted from 0. On
-# the present placement it left 3,107 violations after iteration 5 (two
-# hours, run 9) and about 1,600 after iteration 8 (three hours, run 8), so
-# the number bounds the run to what a working day allows, with time for the
-# finish stage and sign-off after it, until the placement relieves M2 over
-# the matcher.
-set route_end_iteration    5
+# The router stops after the iteration of this number, counted from 0, or
+# earlier with no violation left. Run 9 left 3,107 violations after
+# iteration 5 on a placement that crowded M2 over the matcher. The bound
+# keeps a run that does not converge within a working day.
+set route_end_iteration    24
 
 # ===========================================================================
 # Post route
 # ===========================================================================
 
-# The stage shares the machine with other runs, so the repair and its
-# timing take four threads and the router six. The router's count stays
-# fixed, since its result depends on it.
+# The repair and its timing take four threads. The router takes as many
+# as the detailed routing stage, and its count stays fixed, since its
+# result depends on it.
 set post_route_repair_threads  4
-set post_route_threads         6
+set post_route_threads         12
 # Iterations from 0 to 2 only route the nets without wires, and the later
 # ones work on the violations, those left by the first routing included.
-set post_route_end_iteration   4
+set post_route_end_iteration   24
 # Reruns of the router after a pin without an access point (DRT-1231)
 set post_route_access_reruns   3
 
