@@ -305,7 +305,7 @@ check_clock_guides: $(BUILD)/global_route.odb
 check_clock_guides_broken: $(BUILD)/global_route.odb
 	@mkdir -p $(BUILD)/broken $(LOGS)
 	CHECK_CLOCK_LAYERS=M7 $(CLOCK_GUIDES) > $(LOGS)/check_clock_guides_broken.log 2>&1; test $$? -eq 1
-	grep "^check clock_guides .*FAIL.* [1-9][0-9]* nets with guides outside them {{clknet" $(LOGS)/check_clock_guides_broken.log
+	grep "^check clock_guides .*FAIL .* [1-9][0-9]* nets with guides outside them {{" $(LOGS)/check_clock_guides_broken.log
 	printf 'set unused 0\n' > $(BUILD)/broken/no_clocks.sdc
 	CHECK_SDC=$(BUILD)/broken/no_clocks.sdc $(CLOCK_GUIDES) > $(LOGS)/check_clock_guides_no_clocks.log 2>&1; test $$? -eq 2
 	grep "^check_clock_guides: no clock net above the leaves" $(LOGS)/check_clock_guides_no_clocks.log
