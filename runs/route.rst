@@ -766,3 +766,141 @@ excerpt of the run is in runs/excerpts/signoff_run9.txt.
   chain (section 10), which ends the shift hold miss at ``scan_in[12]``.
 - 12 clock nets miss the 80 ps transition at SS, up to 161.5 ps, on the
   readers' lane clocks.
+
+18. Clock nets above the leaves on M6 and M7
+============================================
+
+Every clock net above the leaf buffers is to run on M6 and M7 apart from
+pin access. Run 9 missed this. Its final check found 2,642 of the 5,309
+such nets with wire elsewhere beyond 0.5 um of their pins, 5,192 of their
+34,033 um. The global router gives the clock layer range only to clock nets
+of which no pin is a register clock in Liberty terms. The CLK pin of an ICG
+is one, so every net into a clock gate is routed with the signal range of
+M2 to M7, among them the root nets of the gated subtrees and the level nets
+of ``core_clk`` that drive gates.
+
+The guide check (``make check_clock_guides``, also run at the end of the
+``global_route`` stage) takes the nets above the leaves as the final check
+defines them. It fails on any guide off M6 and M7 outside the routing-grid
+cells (0.57 um) of the net's own pins and on a net without guides, and it
+stops when it finds no such net. On the stage run's database below,
+``make check_clock_guides_broken`` shows it failing with M7 alone allowed
+(3,904 nets, named), and stopping on an SDC without clocks and on a missing
+database. Run 9's ``global_route.odb``
+fails it on 86 nets:
+
+::
+
+   check clock_guides     FAIL  5309 clock nets above the leaves, 101023 guides, 71474 off M6/M7 within their pin cells, 86 nets with guides outside them {{clknet_0_core_clk 25 guides, M5} ...
+
+These 86 nets carry 1,976 um of the 5,192 um that the final check found.
+The other 3,215 um lie on 2,555 nets whose guides outside their pin cells
+were all on M6 and M7, so the detailed router left the guides or ran more
+than 0.5 um inside the pin cells. 1,676 of these nets have no wire on M6 or
+M7 at all, such as the root nets of the writers' lane clocks, each routed
+for about 6 um on M2 and M3 between pin cells that only M6 and M7 guides
+join.
+
+Rerouting the 5,309 nets in the global router was tried first, on a copy of
+run 9's shift-repaired database routed afresh with the present settings but
+without pin access. The incremental router reroutes a net only when its
+pins move, so one sink of each net was disconnected and reconnected in two
+incremental passes, with the signal range set to M6 and M7. Every net was
+rerouted, yet the nets with guides outside their pin cells rose from 41 to
+106, and the guide length on M2 to M5 from 1,263 um to 2,889 um. Why the
+router left the range was not traced.
+
+``global_route.tcl`` therefore redraws the guides of every net that fails
+the check after the repairs. Each cell of the net's route is covered on
+both M6 and M7, in runs along each layer's direction, and each cell of a
+pin gets a stack of single-cell guides from M1 to M5. The stage stops if
+the check still fails. The timing reports of the stage come before the
+redrawing, so they still read the router's own clock routes.
+
+The redrawing was tried on run 9's ``global_route.odb`` (3 s), and the
+changed stage ran in full on a copy of run 9's ``shift_repair.odb`` with
+the present settings, at 4 threads (1 h 15 min, 7.3 GB). Its global routing
+needed all 12 extra iterations and ended without overflow, and its repairs
+gave:
+
+::
+
+   slack global_route func ss setup -177.7 tns -63814.1 hold -47.7
+   slack global_route_repair func ss setup -24.9 tns -764.1 hold 20.7
+   slack global_route_repair func ff setup 324.1 tns 0.0 hold 9.3
+   clock guides redrawn: 103 nets, 5408 grid edges more on M6/M7, overflow there 0 before and 930 after
+   check clock_guides     PASS  5309 clock nets above the leaves, 111199 guides, 74746 off M6/M7 within their pin cells, 0 nets with guides outside them {}, 0 nets without guides {}
+
+The guides of the clock nets above the leaves before and after the
+redrawing compare as follows (lengths counted between cell centres, as the
+router counts wire):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Guides
+     - Run 9, as routed
+     - Run 9, redrawn
+     - Stage run, as routed
+     - Stage run, redrawn
+   * - Nets outside pin cells
+     - 86
+     - 0
+     - 103
+     - 0
+   * - Length on M2 to M5
+     - 2,002 um
+     - 0 um
+     - 3,090 um
+     - 0 um
+   * - Length on M6 and M7
+     - 32,281 um
+     - 34,516 um
+     - 32,024 um
+     - 35,456 um
+   * - Added M6 and M7 edges
+     - 
+     - 3,484
+     - 
+     - 5,408
+   * - Tracks over capacity on them
+     - 0
+     - 402
+     - 0
+     - 930
+
+The router does not see the redrawn guides, so its own overflow stays 0.
+By the capacity and usage that it leaves in the database, the redrawn
+guides go over the capacity left after the 0.25 held back, by 402 tracks on
+run 9's database (381 on M6, 21 on M7, at most 5 on one edge) and by 930 on
+the stage run. The rule of no overflow is therefore not met. The 0.25 held
+back is about 2 of the 9 M6 tracks of a cell, which the detailed router may
+use, but that was not shown.
+
+``detail_route.tcl`` does not keep these nets on the layers of their
+guides. It sets M2 to M7 for signals and M6 to M7 for clocks, but the
+lane clock nets of run 9 above show that the detailed router holds a net to
+its guides only by cost. ``-save_guide_updates`` does not bind the router
+either. It writes back to the database, after routing, the guides as the
+router patched them to reach pins, so a guide check after detailed routing
+reads the patched guides. A detailed routing of the clock nets alone (every
+other signal net and its cells removed) on the stage run's database was
+started at 3 threads, but it was stopped in its second iteration for time
+(703 violations after the first, 17 min), and no routed result was
+measured.
+
+The following were not met or not checked:
+
+- The added M6 and M7 demand goes over the held-back capacity (402 and 930
+  tracks), so the rule of no overflow is not met with the redrawn guides.
+- No detailed routing of the change was measured, and the final check was
+  not run on it. The detailed router will probably still leave short nets
+  on M2 and M3 under guides on M6 and M7, as in run 9, and needs a step of
+  its own to hold these nets to the clock layers.
+- The repairs' incremental routing printed no congestion table. It raised
+  no congestion message, which it does on overflow without
+  ``-allow_congestion``.
+- The stage run's timing differs from run 9's (setup -24.9 ps against
+  -12.6 ps at SS after the repairs) through the present routing settings,
+  and was not analysed.
