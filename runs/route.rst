@@ -7,7 +7,7 @@ sch_plane clock tree and routing
 ==================================
 
 1. Flow
-
+=======
 
 The runs start from the placed database of run 3 (runs/place.rst) and use
 the stages ``clock_tree``, ``shift_repair``, ``global_route``,
