@@ -65,10 +65,12 @@ global_route -start_incremental
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair_design.rpt]
 
+# Hold is left to the repair on extracted parasitics after routing. On
+# these parasitics every inserted buffer is routed again at once, and in
+# run 10 the hold repair of 4,258 endpoints had not reported its hundredth
+# step after an hour.
 estimate_parasitics -global_routing
-repair_timing -setup -hold \
-    -setup_margin $setup_margin -hold_margin $hold_margin \
-    -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair_timing.rpt]
