@@ -1063,3 +1063,107 @@ The following were not met or not checked:
 - The stage run's timing differs from run 9's (setup -24.9 ps against
   -12.6 ps at SS after the repairs) through the present routing settings,
   and was not analysed.
+
+20. Run 10: relieved placement to global routing
+================================================
+
+Run 10 restarted from global placement with the flow of commit ``eebb44e``
+(synthesis, floorplan, grid, taps and the scan swap are those of run 9,
+whose inputs did not change). It takes up the items of section 17 that
+act before detailed routing:
+
+- Placement at a density of 0.55 in place of 0.62, with the layer
+  adjustments of global routing set before the placer's congestion pass,
+  so that the pass sees the capacity that routing will have. Global
+  routing holds back 0.30 of M2 and the kit's 0.25 of M3 to M7, in place
+  of run 9's 0.15 on the horizontal layers.
+- The scan enable as a tree by location (1,464 leaf and 92 branch
+  buffers), and the ``hclk`` segment inside chain 12 between two runs of
+  ``core_clk`` flip-flops, with a lockup latch at each end.
+- Leaf buffers cloned where a leaf net spreads over more than 45 um
+  (119 clones, the reader lane clocks among them).
+- The fitted resistance of M2 to M4 from the clock tree on
+  (runs/correlation.rst).
+- The guides of clock nets above the leaves redrawn on M6 and M7 where
+  global routing left them elsewhere (section 19).
+
+The placer's congestion pass now worked: it inflated 540 um2 of cells
+(2.1%) where run 9's inflated none, and ended at a target density of
+0.56. The stages took the times below, at 8 threads on a machine shared
+with other work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage
+     - Minutes
+     - Result
+   * - Global placement
+     - 50
+     - 27,502 um2 placed, 5.6% above synthesis
+   * - Scan stitch, detailed placement
+     - 3
+     - 16 chains of 1,972 to 1,973 flops, 2 lockup latches
+   * - Clock tree
+     - 11
+     - setup -2.1 ps at SS, hold +14.0 ps at SS and -5.0 ps at FF
+   * - Shift repair
+     - 4
+     - shift hold +22.7 ps at SS and +6.7 ps at FF
+   * - Global routing, first
+     - 82, stopped
+     - hold repair on global-route parasitics, see below
+   * - Global routing, second
+     - 24
+     - no overflow, setup +104.7 ps at SS, hold -43.6 ps at SS and
+       -53.6 ps at FF, no hold repair
+
+Global routing finished with no overflow at the stricter adjustments:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1667612        755040           45.28%             0 /  0 /  0
+   M3             2457928        893862           36.37%             0 /  0 /  0
+   M4             1903382        655856           34.46%             0 /  0 /  0
+   M5             2084268        230627           11.07%             0 /  0 /  0
+   M6             1717849        396061           23.06%             0 /  0 /  0
+   M7             1642474         44889            2.73%             0 /  0 /  0
+   Total         11473513       2976335           25.94%             0 /  0 /  0
+   slack global_route func ss setup 90.5 tns 0.0 hold -85.9
+   slack global_route func ff setup 408.6 tns 0.0 hold -87.9
+
+Setup met at SS before any repair (+90.5 ps, against -141.1 ps in run 9,
+part of it from the lower resistance of the estimate), and 40 slew
+violations were left for ``repair_design`` (run 9: several
+hundred). Hold did not: 4,258 endpoints were below the 10 ps margin, worst
+-53.6 ps at SS after the design repair. In the first attempt,
+``repair_timing -hold`` on global-route parasitics had not printed its
+hundredth step after an hour, because every buffer it inserts is routed
+again before the next step, and the stage was stopped. The second attempt
+repairs setup only there, and leaves hold to the post-route repair on
+extracted parasitics, which inserts buffers without routing them one by
+one.
+
+Most of those endpoints are the weight quantiser's ``column_grade``
+registers and the readers' lane registers. They hang below a clock gate
+and two levels of its subtree, and their launching registers are free
+registers behind a balance chain of four BUFx4. On global-route
+parasitics at FF the capture clock of ``g_column[12].column_grade[14]``
+arrives at 351 ps and the launch at 233 ps, against 348 and 249 ps on
+placement parasitics; the data path is 56 ps faster, mostly the wire to
+the D pin. The skew between gated subtrees and the balanced free
+registers is the cause to remove in the tree (section 17).
+
+After the repairs, 106 clock nets above the leaves had guides off M6 and
+M7 outside their pin cells, and were redrawn:
+
+::
+
+   clock guides redrawn: 106 nets, 6020 grid edges more on M6/M7, overflow there 0 before and 1104 after
+   check clock_guides     PASS  5234 clock nets above the leaves, 115098 guides, 74341 off M6/M7 within their pin cells, 0 nets with guides outside them {}, 0 nets without guides {}
+
+The redrawn guides add about 1,100 tracks of demand over the capacity of
+M6 and M7 where they pass, which the global router does not see.
+

@@ -12,14 +12,15 @@ from the tree on, on placement parasitics; run 4 gives the figures right
 after the tree, runs 5 and 6 those after the functional repair, run 7 the
 hold of a tree on a quick placement before repair (section 9 of
 runs/route.rst), run 8 the full pass, with global-route parasitics
-from global routing on, and run 9 the routed pass, on parasitics extracted
-from the routed wires by the finish stage (section 15). Overflow is
+from global routing on, run 9 the routed pass, on parasitics extracted
+from the routed wires by the finish stage (section 15), and run 10 the
+relieved placement (section 20). Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 12 10 12 12 10 10 8 18
+   :widths: 6 14 8 10 10 12 8 12 10 10
 
    * - Run
      - Stage
@@ -30,6 +31,7 @@ counted before detailed routing.
      - Overflow
      - DRC
      - Area (um2)
+     - Time (min)
    * - 1
      - placed
      - 8
@@ -39,6 +41,7 @@ counted before detailed routing.
      - 0
      - not run
      - 47,321
+     - not recorded
    * - 2
      - placed
      - 8
@@ -48,6 +51,7 @@ counted before detailed routing.
      - 0
      - not run
      - 45,946
+     - not recorded
    * - 3
      - placed
      - 16
@@ -57,6 +61,7 @@ counted before detailed routing.
      - 0
      - not run
      - 47,790
+     - not recorded
    * - 4
      - tree, stopped
      - 16
@@ -66,6 +71,7 @@ counted before detailed routing.
      - not run
      - not run
      - not taken
+     - not recorded
    * - 5
      - tree, repaired
      - 16
@@ -75,6 +81,7 @@ counted before detailed routing.
      - not run
      - not run
      - not taken
+     - not recorded
    * - 6
      - tree and shift repair
      - 16
@@ -84,6 +91,7 @@ counted before detailed routing.
      - not run
      - not run
      - not taken
+     - not recorded
    * - 7
      - tree on a quick placement, not repaired
      - 16
@@ -93,6 +101,7 @@ counted before detailed routing.
      - not run
      - not run
      - not taken
+     - not recorded
    * - 8
      - placed
      - 16
@@ -102,6 +111,7 @@ counted before detailed routing.
      - 0
      - not run
      - 47,790
+     - not recorded
    * - 8
      - tree, repaired
      - 16
@@ -111,6 +121,7 @@ counted before detailed routing.
      - not run
      - not run
      - not taken
+     - not recorded
    * - 8
      - global route, repaired
      - 16
@@ -120,6 +131,7 @@ counted before detailed routing.
      - 0
      - not run
      - not taken
+     - not recorded
    * - 8
      - detailed routing, stopped in iteration 7
      - 16
@@ -129,6 +141,7 @@ counted before detailed routing.
      - 0
      - 2,405 router violations after iteration 6
      - not taken
+     - not recorded
    * - 9
      - global route, repaired
      - 16
@@ -138,6 +151,7 @@ counted before detailed routing.
      - 0
      - not run
      - not taken
+     - 134 from synthesis, 8 threads
    * - 9
      - routed to iteration 5, filled, extracted
      - 16
@@ -147,6 +161,37 @@ counted before detailed routing.
      - 0
      - 3,107 router violations after iteration 5
      - 51,205
+     - 123 of detailed routing, 12 threads
+   * - 10
+     - tree, repaired
+     - 16
+     - -2.1
+     - -3.0
+     - +14.0 (FF -5.0)
+     - not run
+     - not run
+     - not taken
+     - 50 placement, 3 stitch and legalisation, 11 tree, 8 threads
+   * - 10
+     - shift repair
+     - 16
+     - shift +4,081.2
+     - 0
+     - shift +22.7 (FF +6.7)
+     - not run
+     - not run
+     - not taken
+     - 4
+   * - 10
+     - global route, setup repaired
+     - 16
+     - +104.7
+     - 0
+     - -43.6 (FF -53.6), hold left to the post-route repair
+     - 0
+     - not run
+     - not taken
+     - 24, after a first attempt stopped at 82
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
