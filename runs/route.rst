@@ -1089,7 +1089,11 @@ act before detailed routing:
 
 The placer's congestion pass now worked: it inflated 540 um2 of cells
 (2.1%) where run 9's inflated none, and ended at a target density of
-0.56. The stages took the times below, at 8 threads on a machine shared
+0.56. The placed block is pictured in runs/place_run10.png (logic blue,
+flip-flops purple, buffers green, clock gates red), drawn by the scripts
+of ``make layout_image``. The matcher's logic in the middle of the core
+now lies at visibly lower density than in run 9, and the free area east
+and south-east of it is taken up. The stages took the times below, at 8 threads on a machine shared
 with other work.
 
 .. list-table::
