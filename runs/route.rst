@@ -1091,9 +1091,8 @@ The placer's congestion pass now worked: it inflated 540 um2 of cells
 (2.1%) where run 9's inflated none, and ended at a target density of
 0.56. The placed block is pictured in runs/place_run10.png (logic blue,
 flip-flops purple, buffers green, clock gates red), drawn by the scripts
-of ``make layout_image``. The matcher's logic in the middle of the core
-now lies at visibly lower density than in run 9, and the free area east
-and south-east of it is taken up. The stages took the times below, at 8 threads on a machine shared
+of ``make layout_image``. It was not compared with a picture of run 9's
+placement, which was not drawn. The stages took the times below, at 8 threads on a machine shared
 with other work.
 
 .. list-table::
