@@ -350,6 +350,19 @@ state) has its own gate. A gate's enable includes its domain's reset, so
 every gated register takes its synchronous reset, and its test enable is
 ``scan_en``.
 
+Each clock has one tree from its port, built after placement, in which
+the clock gates hang as sinks beside the registers. Below a gate the gated
+registers get a subtree of their own, so they arrive later than the free
+registers on the same leaf level. The free registers are therefore moved
+behind a chain of four BUFx4 at their leaf, which brings both classes to
+about 430 ps at SS (run 10). The SRAMs' clock pins are taken off before the
+tree is built and hung on a buffer of their own beside the nearest leaf
+buffer of the register tree. Where the sinks of a leaf net spread over
+more than 45 um, its buffer is cloned, each copy driving one stretch of the
+sinks from its centre, so that no leaf wire breaks the 80 ps transition
+limit and every sink keeps its number of buffers. The nets above the leaf
+buffers are guided on M6 and M7 in global routing.
+
 6.2 Resets
 ----------
 
