@@ -131,11 +131,11 @@ $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing De
 # met setup and hold on its own timing, so no ECO stage follows it.
 $(eval $(call layout_stage,post_route,post_route.tcl,detail_route,Repair Routing Routing_capacity Post_route Legalization,detail_route.odb,$(TREE_COMMON) $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl))
 
-# With two malloc arenas the router's memory grew by less than half as much
-# for the same work, at a sixth less speed (runs/post_route.rst). Run 9's
-# detailed routing peaked at 47.7 GB of 48 with 12 threads and glibc's
-# default of eight arenas a core.
-$(BUILD)/detail_route.odb $(BUILD)/post_route.odb: export MALLOC_ARENA_MAX := 2
+# Two malloc arenas halved the growth of the router's memory in a probe
+# without pin access (runs/post_route.rst), but in run 10 the router's pin
+# access then ran more than ten times slower than in run 9 (10,000 of about
+# 117,000 groups in 16 minutes, against all of them in 6), so the routers
+# keep glibc's default and 12 threads, at which run 9 peaked at 47.7 GB.
 
 .PHONY: route
 route: detail_route

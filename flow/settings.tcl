@@ -178,10 +178,8 @@ set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # ===========================================================================
 
 # The router runs alone on the machine, so it takes more threads than the
-# other stages. The count is fixed, because the result depends on it. It
-# runs with two malloc arenas (Makefile), which halved the growth of its
-# memory in a probe (runs/post_route.rst).
-set route_threads          14
+# other stages. The count is fixed, because the result depends on it.
+set route_threads          12
 # The router stops after the iteration of this number, counted from 0, or
 # earlier with no violation left. Run 9 left 3,107 violations after
 # iteration 5 on a placement that crowded M2 over the matcher. The bound
@@ -196,7 +194,7 @@ set route_end_iteration    24
 # as the detailed routing stage, and its count stays fixed, since its
 # result depends on it.
 set post_route_repair_threads  4
-set post_route_threads         14
+set post_route_threads         12
 # Iterations from 0 to 2 only route the nets without wires, and the later
 # ones work on the violations, those left by the first routing included.
 set post_route_end_iteration   24
