@@ -237,9 +237,12 @@ so about half of what the router gains in its first minutes appears to be
 memory that glibc keeps in its per-thread arenas. The rest still grows steadily with the work done. In
 OpenROAD's detailed router every worker of a batch is released only when
 the whole batch ends, which would fit such growth; that was not shown here.
-Neither probe reached the end of iteration 0, so neither peak is known. The
-Makefile gives the post-route stage two arenas; detailed routing keeps the
-default.
+Neither probe reached the end of iteration 0, so neither peak is known.
+Both probes skipped pin access. In run 10's detailed routing with two
+arenas and 14 threads, pin access finished 10,000 of its about 117,000
+groups in 16 minutes, where run 9's finished all of them in 6 minutes with
+the default, so the routers keep glibc's default (runs/route.rst, section
+20).
 
 6. Not done and not checked
 ===========================
@@ -268,8 +271,8 @@ default.
 - Cells whose only change is a threshold flavour (405 of the 551 resized
   in the trial) keep their footprint and pins, yet the stage takes their
   nets' wires off too. Keeping those wires would shorten the rerouting.
-- The limit of 12 incremental global routing iterations and the two malloc
-  arenas for the stage are untried in a full run. No make target of the
+- The limit of 12 incremental global routing iterations is untried in a
+  full run. No make target of the
   stage was run, and sign-off was not run.
 - DPL-0005 reports the legalization reach of ``legal_displacement``
   ({1500 300}) as 27,777 sites and 1,111 rows, so the placer reads the pair

@@ -1170,3 +1170,10 @@ M7 outside their pin cells, and were redrawn:
 The redrawn guides add about 1,100 tracks of demand over the capacity of
 M6 and M7 where they pass, which the global router does not see.
 
+Detailed routing was first started with 14 threads and two malloc arenas,
+which had halved the growth of the router's memory in a probe without pin
+access (runs/post_route.rst). Pin access then finished 10,000 of its about
+117,000 groups in 16 minutes, where run 9's finished all of them in 6, so
+the run was stopped and started again with glibc's default arenas and
+run 9's 12 threads.
+
