@@ -67,10 +67,23 @@ violations, half of them on M2 over the matcher, so sign-off's LVS finds
 extracted block misses setup at SS by 135.4 ps and the 150 ps transition
 on 1,408 pins. Every miss stands in `signoff/pending` with its figure. The
 power grid stage now draws the M8 straps so that no stack shorts them, and
-sign-off's grid check passes. The next pass relieves M2 over the matcher at
-placement, adds a post-route repair, keeps the short clock nets above the
-leaves on M6 and M7, and moves the `hclk` segment of its chain away from
-`scan_in[12]`.
+sign-off's grid check passes.
+
+Run 10 (flow of commit `0dc1adc`, runs/route.rst, section 20) placed the
+block again at a density of 0.55 with the routing capacity of global
+routing in the placer's congestion pass, built the scan enable as a tree,
+moved the `hclk` segment inside its chain (shift hold +22.7 ps at SS and
++6.7 ps at FF after the shift repair), cloned long clock leaves and
+redrew the clock guides above the leaves on M6 and M7. Global routing
+held back the kit's capacity with no overflow, and detailed routing
+converged to no violation in iteration 8, in 78 minutes. On parasitics
+extracted from its wires, before any post-route repair, setup misses by
+350.8 ps at SS on 1,756 endpoints, hold by 23.7 ps at FF, 953 pins exceed
+150 ps, and 2,539 clock nets above the leaves still carry stray wire
+(3,122 um, against run 9's 5,192). The gap between the global-route
+estimate (setup +104.7 ps) and extraction is not yet traced. The
+post-route repair stage (`post_route`, runs/post_route.rst) and sign-off
+have not run on run 10, so the sign-off figures above are still run 9's.
 `make handoff` builds the chip's views from run 9's final database, and
 its clock-layer and transition checks fail on it (*sch_plane clock tree
 and routing*, section 18, and the *sch_plane integration notes*).
