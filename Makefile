@@ -426,6 +426,22 @@ correlate: $(FINAL)/6_final.odb
 	    || { tail -5 $(LOGS)/correlate_estimate.log; exit 1; }
 	@cat $(BUILD)/reports/correlation_layers.txt
 
+# Worst routed setup paths at SS, stage by stage, on extraction and on the
+# estimate of global routing. post_route writes the routed SPEF.
+COMPARE := COMPARE_PATHS=$(BUILD)/reports/compare_paths.tcl $(OPENROAD) $(SCRIPTS)/compare_paths.tcl
+
+.PHONY: compare_paths
+compare_paths:
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	@test -f $(BUILD)/detail_route.spef || { echo "compare_paths: cannot run: no routed SPEF"; exit 2; }
+	COMPARE_STEP=extracted COMPARE_DATABASE=$(BUILD)/detail_route.odb COMPARE_SPEF=$(BUILD)/detail_route.spef \
+	    COMPARE_REPORT=$(BUILD)/reports/paths_extracted.txt $(COMPARE) > $(LOGS)/compare_extracted.log 2>&1 \
+	    || { tail -5 $(LOGS)/compare_extracted.log; exit 1; }
+	COMPARE_STEP=estimated COMPARE_DATABASE=$(BUILD)/global_route.odb \
+	    COMPARE_REPORT=$(BUILD)/reports/paths_estimated.txt $(COMPARE) > $(LOGS)/compare_estimated.log 2>&1 \
+	    || { tail -5 $(LOGS)/compare_estimated.log; exit 1; }
+	@grep -h "^slack" $(LOGS)/compare_extracted.log $(LOGS)/compare_estimated.log
+
 # ===========================================================================
 # Hand-off
 # ===========================================================================
@@ -635,5 +651,9 @@ ci:
 
 ci_layout:
 	$(MAKE) --no-print-directory PLACE_MODE=quick detail_place
+	$(MAKE) --no-print-directory -j 3 PLACE_MODE=quick early_check check_floorplan check_floorplan_broken
+
+# Sign-off's constraint and tap checks on the placed block
+.PHONY: early_check
+early_check: $(BUILD)/detail_place.odb
 	$(SIGNOFF) --early $(BUILD)/detail_place.odb --out build/signoff/early
-	$(MAKE) --no-print-directory PLACE_MODE=quick check_floorplan check_floorplan_broken

@@ -238,3 +238,12 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -format end -digits 1 -scenes ss > [file join $reports post_route_setup_ends.txt]
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 -scenes ff \
     > [file join $reports post_route_hold_ends.txt]
+
+# Worst paths with the clock network in full, whose last lines give the
+# clock reconvergence pessimism that the timer removed
+report_checks -path_delay max -format full_clock_expanded -digits 1 -scenes ss \
+    > [file join $reports post_route_setup_path.txt]
+report_checks -path_delay min -format full_clock_expanded -digits 1 -scenes ss \
+    > [file join $reports post_route_hold_path_ss.txt]
+report_checks -path_delay min -format full_clock_expanded -digits 1 -scenes ff \
+    > [file join $reports post_route_hold_path_ff.txt]
