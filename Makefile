@@ -125,11 +125,13 @@ $(eval $(call layout_stage,shift_repair,shift_repair.tcl,clock_tree,Wire_parasit
 $(eval $(call layout_stage,global_route,global_route.tcl,shift_repair,Wire_parasitics Repair Routing Routing_capacity Legalization,shift_repair.odb,$(TREE_COMMON) $(SCRIPTS)/clock_nets.tcl))
 $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing Detailed_routing,global_route.odb,$(TREE_COMMON)))
 
-# The last timing and transition violations are fixed in post_route, which
-# repairs on parasitics extracted from the routed wires and reroutes the
-# nets that it changed. In its trial on run 9's routed database one round
-# met setup and hold on its own timing, so no ECO stage follows it.
+# Timing and transition violations are fixed in post_route, which repairs
+# on parasitics extracted from the routed wires and reroutes the nets that
+# it changed. The ECO stage runs the same repair on its result, for the
+# violations that the rerouting leaves, and skips the router when the
+# repair changes nothing.
 $(eval $(call layout_stage,post_route,post_route.tcl,detail_route,Repair Routing Routing_capacity Post_route Legalization,detail_route.odb,$(TREE_COMMON) $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl))
+$(eval $(call layout_stage,eco,eco.tcl,post_route,Repair Routing Routing_capacity Post_route Legalization,post_route.odb,$(TREE_COMMON) $(SCRIPTS)/post_route.tcl $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl))
 
 # Two malloc arenas halved the growth of the router's memory in a probe
 # without pin access (runs/post_route.rst), but in run 10 the router's pin
@@ -148,10 +150,10 @@ FINAL        := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAGS      := L R SL
 
-$(STAMPS)/finish: $(STAMPS)/post_route FORCE
-	$(call stamp,$@,$(SCRIPTS)/finish.tcl $(SCRIPTS)/m8_mesh.tcl $(SCRIPTS)/names.tcl $(STAGE_COMMON) $(TREE_COMMON) $(STAMPS)/post_route,$(foreach section,Run Finish,$(call SETTINGS_SECTION,$(section));))
+$(STAMPS)/finish: $(STAMPS)/eco FORCE
+	$(call stamp,$@,$(SCRIPTS)/finish.tcl $(SCRIPTS)/m8_mesh.tcl $(SCRIPTS)/names.tcl $(STAGE_COMMON) $(TREE_COMMON) $(STAMPS)/eco,$(foreach section,Run Finish,$(call SETTINGS_SECTION,$(section));))
 
-$(FINAL)/6_final.odb: $(STAMPS)/finish | $(BUILD)/post_route.odb
+$(FINAL)/6_final.odb: $(STAMPS)/finish | $(BUILD)/eco.odb
 	@mkdir -p $(LOGS) $(FINAL)
 	$(OPENROAD) $(SCRIPTS)/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -5 $(LOGS)/finish.log; exit 1; }
 	@grep "^slack final" $(LOGS)/finish.log
@@ -608,7 +610,7 @@ clean_layout:
 	rm -rf $(BUILD)/*.odb $(STAMPS)/floorplan $(STAMPS)/pdn $(STAMPS)/tapcell \
 	    $(STAMPS)/scan_swap $(STAMPS)/global_place $(STAMPS)/scan_stitch $(STAMPS)/detail_place \
 	    $(STAMPS)/clock_tree $(STAMPS)/shift_repair $(STAMPS)/global_route $(STAMPS)/detail_route \
-	    $(STAMPS)/post_route $(STAMPS)/finish $(FINAL)
+	    $(STAMPS)/post_route $(STAMPS)/eco $(STAMPS)/finish $(FINAL)
 
 # ===========================================================================
 # Model, tests and continuous integration

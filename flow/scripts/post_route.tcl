@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
+# The ECO stage runs this script again on the repaired database.
+if {![info exists repair_stage]} {
+    set repair_stage post_route
+    set routed_stage detail_route
+}
+
 set reports [file join $build_dir reports]
 file mkdir $reports
 
@@ -13,14 +19,14 @@ file mkdir $reports
 # Parasitics of the routed block
 # ===========================================================================
 
-set routed_spef [file join $build_dir detail_route.spef]
-set env(EXTRACT_DATABASE) [file join $build_dir detail_route.odb]
+set routed_spef [file join $build_dir $routed_stage.spef]
+set env(EXTRACT_DATABASE) [file join $build_dir $routed_stage.odb]
 set env(EXTRACT_SPEF)     $routed_spef
 exec openroad -no_init -no_splash -exit -threads $post_route_repair_threads \
     [file join [file dirname [info script]] extract_routed.tcl] \
-    >& [file join $build_dir logs post_route_extract.log]
+    >& [file join $build_dir logs ${repair_stage}_extract.log]
 
-open_stage detail_route
+open_stage $routed_stage
 set_thread_count $post_route_repair_threads
 puts "instances renamed apart from nets: [rename_cells_apart_from_nets]"
 
@@ -103,12 +109,12 @@ set_global_routing_layer_adjustment M3-M7 $route_adjustment_upper
 global_route -start_incremental
 
 repair_design -slew_margin $repair_slew_margin
-report_corners post_route_design
+report_corners ${repair_stage}_design
 
 repair_timing -setup -hold \
     -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent
-report_corners post_route_timing
+report_corners ${repair_stage}_timing
 
 # ===========================================================================
 # Legalization
@@ -178,7 +184,7 @@ puts "cells changed by the repair: $changed, nets unwired: $unwired"
 # stage and keeps a congested result.
 global_route -end_incremental -allow_congestion \
     -congestion_iterations $route_congestion_iterations \
-    -congestion_report_file [file join $reports congestion_post_route.rpt]
+    -congestion_report_file [file join $reports congestion_$repair_stage.rpt]
 
 # ===========================================================================
 # Routing
@@ -189,11 +195,11 @@ set_thread_count $post_route_threads
 # The router can stop on a pin without an access point on a net that the
 # repair did not touch. That net's wires are taken off too, and the router
 # runs again.
-for {set run 0} {1} {incr run} {
+for {set run 0} {$changed > 0} {incr run} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
-            -output_drc [file join $reports post_route_drc.rpt] \
+            -output_drc [file join $reports ${repair_stage}_drc.rpt] \
             -droute_end_iter $post_route_end_iteration \
             -save_guide_updates \
             -verbose 1
@@ -216,34 +222,38 @@ for {set run 0} {1} {incr run} {
         puts "unwired for pin access: [[$term getNet] getName] at $pin"
     }
 }
-puts "router violations: [drt::detailed_route_num_drvs]"
+if {$changed > 0} {
+    puts "router violations: [drt::detailed_route_num_drvs]"
+} else {
+    puts "router violations: none, nothing was rerouted"
+}
 
-save_stage post_route
+save_stage $repair_stage
 
 # ===========================================================================
 # Timing on the rerouted block
 # ===========================================================================
 
 # Extraction drops the router's patches, so it follows the saved database.
-set rerouted_spef [file join $build_dir post_route.spef]
+set rerouted_spef [file join $build_dir $repair_stage.spef]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $rerouted_spef
 read_spef -corner ss $rerouted_spef
 read_spef -corner ff $rerouted_spef
 
-report_corners post_route
-report_electrical post_route
+report_corners $repair_stage
+report_electrical $repair_stage
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -format end -digits 1 -scenes ss > [file join $reports post_route_setup_ends.txt]
+    -format end -digits 1 -scenes ss > [file join $reports ${repair_stage}_setup_ends.txt]
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 -scenes ff \
-    > [file join $reports post_route_hold_ends.txt]
+    > [file join $reports ${repair_stage}_hold_ends.txt]
 
 # Worst paths with the clock network in full, whose last lines give the
 # clock reconvergence pessimism that the timer removed
 report_checks -path_delay max -format full_clock_expanded -digits 1 -scenes ss \
-    > [file join $reports post_route_setup_path.txt]
+    > [file join $reports ${repair_stage}_setup_path.txt]
 report_checks -path_delay min -format full_clock_expanded -digits 1 -scenes ss \
-    > [file join $reports post_route_hold_path_ss.txt]
+    > [file join $reports ${repair_stage}_hold_path_ss.txt]
 report_checks -path_delay min -format full_clock_expanded -digits 1 -scenes ff \
-    > [file join $reports post_route_hold_path_ff.txt]
+    > [file join $reports ${repair_stage}_hold_path_ff.txt]
