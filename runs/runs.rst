@@ -13,8 +13,9 @@ after the tree, runs 5 and 6 those after the functional repair, run 7 the
 hold of a tree on a quick placement before repair (section 9 of
 runs/route.rst), run 8 the full pass, with global-route parasitics
 from global routing on, run 9 the routed pass, on parasitics extracted
-from the routed wires by the finish stage (section 15), and run 10 the
-relieved placement (section 20). Overflow is
+from the routed wires by the finish stage (section 15), run 10 the
+relieved placement (section 20), and runs 11 and 12 its rebuilds on new
+machines (sections 21 and 22). Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
@@ -202,6 +203,16 @@ counted before detailed routing.
      - not run
      - not taken
      - 43 placement, 26 global route, 8 threads; clock tree see runs/route.rst
+   * - 12
+     - global route, setup repaired
+     - 16
+     - +84.3
+     - 0
+     - -41.8 (FF -37.6), hold left to the post-route repair
+     - 0
+     - not run
+     - not taken
+     - 103 placement, 21 tree, 11 shift repair, 53 global route, 8 threads; detailed routing stopped by the session's end in iteration 1
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.

@@ -84,6 +84,12 @@ extracted from its wires, before any post-route repair, setup misses by
 estimate (setup +104.7 ps) and extraction is not yet traced. The
 post-route repair stage (`post_route`, runs/post_route.rst) and sign-off
 have not run on run 10, so the sign-off figures above are still run 9's.
+Runs 11 and 12 rebuilt run 10's flow on new machines and repeated it up
+to global routing (runs/route.rst, sections 21 and 22), but neither
+reached a repaired routed database. The balance chains in front of the
+free registers now abut in one row, since 631 of their 1,923 nets had
+pins more than 0.5 um apart, and an ECO stage repeats the post-route
+repair on its own result. Neither change has been routed yet.
 `make handoff` builds the chip's views from run 9's final database, and
 its clock-layer and transition checks fail on it (*sch_plane clock tree
 and routing*, section 18, and the *sch_plane integration notes*).
@@ -123,9 +129,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs sign-off's lock, design, bench, coverage and mutants checks
 (`make test`), synthesis and the layout stages through detailed placement
-with a quick global placement, sign-off's early check on the placed
-database, and the floorplan and scan check, including its run on a
-deliberately wrong setting.
+with a quick global placement, then sign-off's early check on the placed
+database and the floorplan and scan check, including its run on a
+deliberately wrong setting, side by side.
 
 Other targets:
 
@@ -139,6 +145,8 @@ Other targets:
 | `make check_outline` | The outline against the 52% rule on the scan netlist |
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
 | `make post_route` | Setup, hold and transition repair on extracted parasitics, then routing of the changed nets |
+| `make eco` | The same repair once more on the repaired database, routing only when a cell changed |
+| `make compare_paths` | Worst routed setup paths at SS, stage by stage, on extraction and on the global-route estimate |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
 | `make views` | GDS, abstract LEF and a timing model for SS and FF |
 | `make clock_layer_report` | Clock nets above the leaves with their tree level and wire on M6/M7, as pin access and elsewhere |
