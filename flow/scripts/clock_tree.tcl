@@ -253,7 +253,82 @@ foreach pin [all_registers -clock_pins] {
     dict lappend free_groups [$net getName] $term
 }
 
+# The stages of a chain abut in one row, each output pin within a few tens
+# of nm of the next input, so the nets between them need no wire beyond pin
+# access. Left to the legalizer, the stages spread over a few um and those
+# nets were routed on M2 to M5, off the clock layers. The chains stay FIRM.
 set delay_master [[ord::get_db] findMaster $clock_balance_buffer]
+set chain_width  [expr {$clock_balance_stages * [$delay_master getWidth]}]
+
+# Fixed cells, placement blockages and chains already placed, as x
+# intervals by row height
+set rows [lsort -command {apply {{a b} {
+    expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]]
+set row_ys     [lmap row $rows {lindex [$row getOrigin] 1}]
+set row_height [[lindex $rows 0] getBBox]
+set row_height [$row_height dy]
+set row_base   [lindex $row_ys 0]
+set taken      [dict create]
+
+proc take_box {box} {
+    global taken row_height row_base
+    set first [expr {int(floor(double([$box yMin] - $row_base) / $row_height))}]
+    set last  [expr {int(ceil(double([$box yMax] - $row_base) / $row_height)) - 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+        dict lappend taken [expr {$row_base + $index * $row_height}] [list [$box xMin] [$box xMax]]
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        take_box [$inst getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    take_box [$blockage getBBox]
+}
+
+# Nearest free span of the chain's width to a point, searched row by row
+# outwards from the point's row, on the row's site grid
+proc chain_spot {x y} {
+    global rows row_ys taken chain_width
+    set nearest 0
+    foreach row_y $row_ys {
+        if {abs($row_y - $y) < abs([lindex $row_ys $nearest] - $y)} {
+            set nearest [lsearch -exact $row_ys $row_y]
+        }
+    }
+    for {set distance 0} {$distance < 40} {incr distance} {
+        foreach index [list [expr {$nearest - $distance}] [expr {$nearest + $distance}]] {
+            if {$index < 0 || $index >= [llength $rows]} continue
+            set row    [lindex $rows $index]
+            set row_y  [lindex $row_ys $index]
+            set box    [$row getBBox]
+            set site   [[$row getSite] getWidth]
+            set start  [expr {[$box xMin] + (($x - $chain_width / 2 - [$box xMin]) / $site) * $site}]
+            set used   [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+            for {set step 0} {$step < 200} {incr step} {
+                foreach left [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+                    set right [expr {$left + $chain_width}]
+                    if {$left < [$box xMin] || $right > [$box xMax]} continue
+                    set free 1
+                    foreach span $used {
+                        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        dict lappend taken $row_y [list $left $right]
+                        return [list $left $row_y [$row getOrient]]
+                    }
+                }
+            }
+        }
+    }
+    error "no free row span for a balance chain near [to_microns $x] [to_microns $y] um"
+}
+
 set group 0
 set moved 0
 dict for {net_name terms} $free_groups {
@@ -267,6 +342,7 @@ dict for {net_name terms} $free_groups {
     set x [expr {$x / [llength $terms]}]
     set y [expr {$y / [llength $terms]}]
 
+    lassign [chain_spot $x $y] x y orient
     set input [$block findNet $net_name]
     for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
         set name   clock_balance_${group}_$stage
@@ -275,8 +351,9 @@ dict for {net_name terms} $free_groups {
         $output setSigType CLOCK
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        $buffer setOrient $orient
+        $buffer setLocation [expr {$x + $stage * [$delay_master getWidth]}] $y
+        $buffer setPlacementStatus FIRM
         set input $output
     }
     foreach term $terms {
