@@ -355,7 +355,8 @@ the clock gates hang as sinks beside the registers. Below a gate the gated
 registers get a subtree of their own, so they arrive later than the free
 registers on the same leaf level. The free registers are therefore moved
 behind a chain of four BUFx4 at their leaf, which brings both classes to
-about 430 ps at SS (run 10). The SRAMs' clock pins are taken off before the
+about 430 ps at SS (run 10). The four buffers of a chain abut in one row,
+so the nets between them need no wire beyond pin access. The SRAMs' clock pins are taken off before the
 tree is built and hung on a buffer of their own beside the nearest leaf
 buffer of the register tree. Where the sinks of a leaf net spread over
 more than 45 um, its buffer is cloned, each copy driving one stretch of the
