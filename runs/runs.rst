@@ -212,7 +212,7 @@ counted before detailed routing.
      - 0
      - not run
      - not taken
-     - 103 placement, 21 tree, 11 shift repair, 53 global route, 8 threads; detailed routing stopped by the session's end in iteration 1
+     - 103 placement, 21 tree, 11 shift repair, 53 global route, 8 threads; detailed routing stopped in iteration 1 for time
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
