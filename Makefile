@@ -50,6 +50,12 @@ endef
 
 STAGE_COMMON := $(SCRIPTS)/load.tcl flow/sdc/sch_plane_func.sdc
 
+# Stages that run the detailed router, and the allocator that they load
+# (Debian's libjemalloc2); a missing library stops the stage.
+ROUTER_STAGES := detail_route post_route eco
+JEMALLOC      := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER_ENV    := test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (libjemalloc2)"; exit 1; }; LD_PRELOAD=$(JEMALLOC)
+
 .PHONY: FORCE
 FORCE:
 
@@ -99,7 +105,7 @@ $(STAMPS)/$(1): $(STAMPS)/$(3) FORCE
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1) | $(BUILD)/$(5)
 	@mkdir -p $(LOGS)
-	$(OPENROAD) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 || { tail -5 $(LOGS)/$(1).log; exit 1; }
+	$(if $(filter $(1),$(ROUTER_STAGES)),$(ROUTER_ENV)) $(OPENROAD) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 || { tail -5 $(LOGS)/$(1).log; exit 1; }
 
 .PHONY: $(1)
 $(1): $(BUILD)/$(1).odb
@@ -133,11 +139,12 @@ $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing De
 $(eval $(call layout_stage,post_route,post_route.tcl,detail_route,Repair Routing Routing_capacity Post_route Legalization,detail_route.odb,$(TREE_COMMON) $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl))
 $(eval $(call layout_stage,eco,eco.tcl,post_route,Repair Routing Routing_capacity Post_route Legalization,post_route.odb,$(TREE_COMMON) $(SCRIPTS)/post_route.tcl $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl))
 
-# Two malloc arenas halved the growth of the router's memory in a probe
-# without pin access (runs/post_route.rst), but in run 10 the router's pin
-# access then ran more than ten times slower than in run 9 (10,000 of about
-# 117,000 groups in 16 minutes, against all of them in 6), so the routers
-# keep glibc's default and 12 threads, at which run 9 peaked at 47.7 GB.
+# The routers run with jemalloc in place of glibc's malloc. Two glibc
+# arenas had cut the router's memory growth but slowed pin access more than
+# tenfold (runs/post_route.rst). Under jemalloc, run 13's pin access took
+# 7.0 minutes at a peak of 2.8 GB, against run 12's 12.6 minutes with
+# glibc, and the first iteration peaked at 43.0 GB against 45.5 GB, in
+# about the same time (runs/route.rst, section 23).
 
 .PHONY: route
 route: detail_route

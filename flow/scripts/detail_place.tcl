@@ -24,10 +24,16 @@ foreach port {test_mode scan_en} {
 # The test controls are constants in the functional SDC, and the repair
 # leaves constant nets alone. The scan enable tree must still meet the slew
 # limit for shift, so the case analysis is lifted while it runs.
-unset_case_analysis [get_ports {test_mode scan_en}]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# A quick placement (CI) feeds only the constraint, floorplan and scan
+# checks, which read no repair. Without the timing-driven passes of global
+# placement the repair had most to do there: CI's stage took 10 minutes
+# with it and under 1 without, so it is left out there.
+if {![info exists ::env(PLACE_MODE)] || $::env(PLACE_MODE) ne "quick"} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    estimate_parasitics -placement
+    repair_design
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
 
 # ===========================================================================
 # Legal placement
