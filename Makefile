@@ -21,7 +21,18 @@ LOGS         := $(BUILD)/logs
 STAMPS       := $(BUILD)/stamps
 SCRIPTS      := flow/scripts
 
-OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
+# OpenROAD runs with jemalloc (Debian's libjemalloc2) in place of glibc's
+# malloc. Run 13's router took pin access in 7.0 minutes against run 12's
+# 12.6, and peaked at 43.0 GB in its first iteration against 45.5; global
+# placement gave a database equal to run 12's byte for byte, in 77 minutes
+# at 3 threads against 103 at 8 (runs/route.rst, section 23). Two glibc
+# arenas had cut the router's memory but slowed its pin access more than
+# tenfold (runs/post_route.rst).
+JEMALLOC     := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ifeq ($(wildcard $(JEMALLOC)),)
+$(error missing $(JEMALLOC): install Debian's libjemalloc2)
+endif
+OPENROAD     := LD_PRELOAD=$(JEMALLOC) openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command
 # line. DFFHQx4 has no scan twin.
@@ -49,12 +60,6 @@ define stamp
 endef
 
 STAGE_COMMON := $(SCRIPTS)/load.tcl flow/sdc/sch_plane_func.sdc
-
-# Stages that run the detailed router, and the allocator that they load
-# (Debian's libjemalloc2); a missing library stops the stage.
-ROUTER_STAGES := detail_route post_route eco
-JEMALLOC      := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTER_ENV    := test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (libjemalloc2)"; exit 1; }; LD_PRELOAD=$(JEMALLOC)
 
 .PHONY: FORCE
 FORCE:
@@ -105,7 +110,7 @@ $(STAMPS)/$(1): $(STAMPS)/$(3) FORCE
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1) | $(BUILD)/$(5)
 	@mkdir -p $(LOGS)
-	$(if $(filter $(1),$(ROUTER_STAGES)),$(ROUTER_ENV)) $(OPENROAD) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 || { tail -5 $(LOGS)/$(1).log; exit 1; }
+	$(OPENROAD) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 || { tail -5 $(LOGS)/$(1).log; exit 1; }
 
 .PHONY: $(1)
 $(1): $(BUILD)/$(1).odb
@@ -138,13 +143,6 @@ $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing De
 # repair changes nothing.
 $(eval $(call layout_stage,post_route,post_route.tcl,detail_route,Repair Routing Routing_capacity Post_route Legalization,detail_route.odb,$(TREE_COMMON) $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl))
 $(eval $(call layout_stage,eco,eco.tcl,post_route,Repair Routing Routing_capacity Post_route Legalization,post_route.odb,$(TREE_COMMON) $(SCRIPTS)/post_route.tcl $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl))
-
-# The routers run with jemalloc in place of glibc's malloc. Two glibc
-# arenas had cut the router's memory growth but slowed pin access more than
-# tenfold (runs/post_route.rst). Under jemalloc, run 13's pin access took
-# 7.0 minutes at a peak of 2.8 GB, against run 12's 12.6 minutes with
-# glibc, and the first iteration peaked at 43.0 GB against 45.5 GB, in
-# about the same time (runs/route.rst, section 23).
 
 .PHONY: route
 route: detail_route

@@ -119,9 +119,10 @@ all cells are flip-flops.
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it counts. It also needs OpenROAD,
 OpenROAD-flow-scripts (`FLOW_HOME`, ASAP7 platform), Yosys with
-`read_slang`, Verilator and Python 3. The routing stages load jemalloc
-(Debian's `libjemalloc2`) in place of glibc's malloc, under which the
-router's pin access took about half the time.
+`read_slang`, Verilator and Python 3. OpenROAD is run with jemalloc
+(Debian's `libjemalloc2`, which `.ci/run` installs when it is missing) in
+place of glibc's malloc, under which the router's pin access and global
+placement took less time with the same results.
 
 ## Use
 
