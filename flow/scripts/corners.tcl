@@ -51,12 +51,30 @@ proc read_libraries {} {
 # The kit's resistance of M2 to M4 is replaced by the one fitted on the
 # extracted wires of run 9 (runs/correlation.rst). Capacitance keeps the
 # kit's values, whose global-route estimate matched extraction in sum on
-# nets above 3 fF.
+# nets above 3 fF. set_layer_rc sets a capacitance that it is not given to
+# zero, which from run 10 to run 13 left every wire on M2 to M4 without
+# capacitance in the estimate (runs/route.rst, section 23). The kit's
+# capacitance is therefore read from its own line and given again, and
+# the estimate's capacitance must come out unchanged.
 proc set_layers {} {
     global platform_dir signal_bottom_layer signal_top_layer layer_resistance
-    source [file join $platform_dir setRC.tcl]
+    set rc_file [file join $platform_dir setRC.tcl]
+    source $rc_file
+    set channel [open $rc_file]
+    set rc_text [read $channel]
+    close $channel
     foreach {layer resistance} $layer_resistance {
-        set_layer_rc -layer $layer -resistance $resistance
+        if {![regexp "set_layer_rc -layer $layer -resistance \\S+ -capacitance (\\S+)" \
+                  $rc_text -> capacitance]} {
+            error "no capacitance of $layer in $rc_file"
+        }
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set kit [est::layer_capacitance $tech_layer [sta::cmd_scene]]
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+        set now [est::layer_capacitance $tech_layer [sta::cmd_scene]]
+        if {$kit <= 0 || abs($now - $kit) > 1e-6 * $kit} {
+            error "capacitance of $layer changed from $kit to $now"
+        }
     }
     set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                        -clock  $signal_bottom_layer-$signal_top_layer
