@@ -53,7 +53,8 @@ proc read_libraries {} {
 # kit's values, whose global-route estimate matched extraction in sum on
 # nets above 3 fF. set_layer_rc sets a capacitance that it is not given to
 # zero, which from run 10 to run 13 left every wire on M2 to M4 without
-# capacitance in the estimate (runs/route.rst, section 23). The kit's
+# capacitance in the global-route estimate (runs/route.rst, section 23),
+# while placement parasitics use set_wire_rc and were right. The kit's
 # capacitance is therefore read from its own line and given again, and
 # the estimate's capacitance must come out unchanged.
 proc set_layers {} {
