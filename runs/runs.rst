@@ -15,7 +15,9 @@ runs/route.rst), run 8 the full pass, with global-route parasitics
 from global routing on, run 9 the routed pass, on parasitics extracted
 from the routed wires by the finish stage (section 15), run 10 the
 relieved placement (section 20), and runs 11 and 12 its rebuilds on new
-machines (sections 21 and 22). Overflow is
+machines (sections 21 and 22), and run 13 the abutted balance chains
+routed (section 23), with the estimate that later proved to lack the
+capacitance of M2 to M4. Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
@@ -213,6 +215,16 @@ counted before detailed routing.
      - not run
      - not taken
      - 103 placement, 21 tree, 11 shift repair, 53 global route, 8 threads; detailed routing stopped in iteration 1 for time
+   * - 13
+     - routed, extracted, before the post-route repair
+     - 16
+     - -248.7
+     - -105,393
+     - -21.2 (FF -32.7)
+     - 0
+     - 0 router violations
+     - not taken
+     - 54 global route at 8 threads, 137 detailed routing at 12 threads under jemalloc (pin access 7)
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.

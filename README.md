@@ -19,7 +19,9 @@ from run 3 (`make place_report`: SS, graded, ideal clocks) with the flow of
 commit `542f963`, on the 16-engine netlist, and were given again to the
 tenth of a picosecond by runs 8 and 9. The figures after placement are
 from run 9, with the flow of commit `d255e83`, and its full sign-off run
-(`signoff run signoff/sch_plane.toml --record`, runs/route.rst, section 16).
+(`signoff run signoff/sch_plane.toml --record`, runs/route.rst, section 16),
+except where the table names run 13 (flow of commit `06f1b2b`, routed but
+not yet repaired or signed off, runs/route.rst, section 23).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,15 +42,15 @@ from run 9, with the flow of commit `d255e83`, and its full sign-off run
 | Clock latency, free and gated registers, SS | balanced | 433 and 427 ps mean | run 8, runs/route.rst |
 | Setup and hold at global routing, `func` | not negative | setup -12.6 ps (TNS -155 ps) at SS, hold +26.0 ps at SS and +9.9 ps at FF | runs 8 and 9, runs/route.rst |
 | Scan shift through 16 chains in tree order, four-state reset check | pass | pass on the final netlist, 31,557 flops (reset check with two waived flops) | run 9, `make gate_checks` |
-| Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints | run 9, sign-off |
+| Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints; run 13 before repair -248.7 ps, TNS -105.4 ns | run 9, sign-off; run 13, post-route stage |
 | Clock skew at port registers, clock transition at TT | 62.5 ps, 60 ps | 82.7 ps at SS (one register), 157.8 ps on 115 clock pins | run 9, sign-off |
 | Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`) | run 9, sign-off |
 | Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps | run 9, sign-off |
 | Clock transition | at most 80 ps | 12 clock nets over at SS, worst 161.5 ps | run 9, `make check_final` |
-| Clock nets above the leaves on M6 and M7 | beyond pin access | 2,649 of 5,309 nets leave them, 5,233 of their 34,029 um of wire | hand-off of run 9, `make clock_layer_report` |
+| Clock nets above the leaves on M6 and M7 | beyond pin access | 2,301 of 5,234 nets leave them, 2,967 um of wire beyond pin access | run 13, routed, the check of `make clock_layer_report` |
 | SLVT share | at most 35% of cells | 7.7% | run 9, `make check_final` |
 | Utilization, routed | 52% at the outline | 56.8% | run 9, `make check_floorplan_final` |
-| Detailed routing | no violation | 3,107 router violations after iteration 5 | run 9, runs/route.rst |
+| Detailed routing | no violation | none after iteration 7, 2 h 17 min at 12 threads, peak 43.0 GB | run 13, runs/route.rst |
 | DRC and LVS | no class beyond a stock block's, clean | DRC 154 markers in 10 rules beyond a stock block's, all over the matcher; LVS 156 shorts | run 9, sign-off |
 | IR drop, static | at most 3% per rail | 0.79% on VDD, 0.62% on VSS (SRAM power as stated, so an estimate) | run 9, sign-off |
 
@@ -80,16 +82,26 @@ converged to no violation in iteration 8, in 78 minutes. On parasitics
 extracted from its wires, before any post-route repair, setup misses by
 350.8 ps at SS on 1,756 endpoints, hold by 23.7 ps at FF, 953 pins exceed
 150 ps, and 2,539 clock nets above the leaves still carry stray wire
-(3,122 um, against run 9's 5,192). The gap between the global-route
-estimate (setup +104.7 ps) and extraction is not yet traced. The
-post-route repair stage (`post_route`, runs/post_route.rst) and sign-off
-have not run on run 10, so the sign-off figures above are still run 9's.
-Runs 11 and 12 rebuilt run 10's flow on new machines and repeated it up
-to global routing (runs/route.rst, sections 21 and 22), but neither
-reached a repaired routed database. The balance chains in front of the
-free registers now abut in one row, since 631 of their 1,923 nets had
-pins more than 0.5 um apart, and an ECO stage repeats the post-route
-repair on its own result. Neither change has been routed yet.
+(3,122 um, against run 9's 5,192). Runs 11 and 12 rebuilt run 10's flow
+on new machines and repeated it up to global routing (runs/route.rst,
+sections 21 and 22). The post-route repair stage (`post_route`,
+runs/post_route.rst) and sign-off have not yet run to their end on any
+run since run 9, so the sign-off figures above are still run 9's.
+
+Run 13 (flow of commit `06f1b2b`, runs/route.rst, section 23) routed the
+block with the balance chains in front of the free registers abutted in
+one row: detailed routing converged to no violation in 2 hours 17
+minutes under jemalloc, which every OpenROAD stage now loads. Extracted,
+before repair, setup misses by 248.7 ps at SS, hold by 32.7 ps at FF,
+922 pins exceed 150 ps, and 2,301 clock nets above the leaves carry
+stray wire (2,967 um), none of them inside a balance chain: they are
+short nets of a few um that the router joins on M2 to M4. The gap of
+about 340 ps between the global-route estimate and extraction, open
+since run 10, is traced: the fitted resistance of M2 to M4 was given by
+a call that also set their capacitance to zero, so the repair at global
+routing saw no wire load on the layers that hold most of the wire. The
+flow now keeps the kit's capacitance and stops if a layer's estimate
+changes; this has not yet been run through global routing and beyond.
 `make handoff` builds the chip's views from run 9's final database, and
 its clock-layer and transition checks fail on it (*sch_plane clock tree
 and routing*, section 18, and the *sch_plane integration notes*).
