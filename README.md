@@ -101,7 +101,10 @@ since run 10, is traced: the fitted resistance of M2 to M4 was given by
 a call that also set their capacitance to zero, so the repair at global
 routing saw no wire load on the layers that hold most of the wire. The
 flow now keeps the kit's capacitance and stops if a layer's estimate
-changes; this has not yet been run through global routing and beyond.
+changes. Global routing of run 13's placement with the fix estimates
+setup at -166.5 ps before its repair, against +100.8 ps before, and so
+now sees the misses; no run has yet gone through repair and routing
+with it.
 `make handoff` builds the chip's views from run 9's final database, and
 its clock-layer and transition checks fail on it (*sch_plane clock tree
 and routing*, section 18, and the *sch_plane integration notes*).
