@@ -102,9 +102,10 @@ a call that also set their capacitance to zero, so the repair at global
 routing saw no wire load on the layers that hold most of the wire. The
 flow now keeps the kit's capacitance and stops if a layer's estimate
 changes. Global routing of run 13's placement with the fix estimates
-setup at -166.5 ps before its repair, against +100.8 ps before, and so
-now sees the misses; no run has yet gone through repair and routing
-with it.
+setup at -166.5 ps before its repair, against +100.8 ps before, and its
+repair then reaches -0.7 ps; that database has not been routed. Run 13's
+post-route stage was stopped in its rerouting, after the router had
+twice stopped on a scan-enable pin without an access point.
 `make handoff` builds the chip's views from run 9's final database, and
 its clock-layer and transition checks fail on it (*sch_plane clock tree
 and routing*, section 18, and the *sch_plane integration notes*).
