@@ -116,10 +116,26 @@ repair_timing -setup -setup_margin $setup_margin -sequence vt_swap \
     -skip_size_down -skip_last_gasp
 report_corners ${repair_stage}_vt_swap
 
+# On a routed database repair_timing makes the routed wires the source of
+# parasitics, and repair_design then builds each net's buffer tree from the
+# global router's routes. The router keeps no route for a net that is
+# routed in detail (a global routing run on run 14's routed database
+# routed 0 nets), so the first net to be buffered stopped the repair with
+# RSZ-0074 ("found route to 1 pins, expected 4"). The trees are built from
+# Steiner trees instead, and the nets that the repair makes or changes are
+# estimated with the corrected wire resistance and capacitance; every other
+# net keeps its extracted parasitics. Once the new nets are unrouted,
+# repair_timing keeps that source.
+est::set_parasitics_src placement
 repair_design -slew_margin $repair_slew_margin
 report_corners ${repair_stage}_design
 
-repair_timing -setup -hold \
+# Buffer removal is left out. Removing a buffer joins its two nets, and the
+# global router, which follows every change in its incremental mode, then
+# merges the two nets' routes; a net routed in detail has none, and the
+# repair stopped on GRT-0703 ("No segment was found in the routing that
+# connects to the pin position") at its first step on run 14.
+repair_timing -setup -hold -skip_buffer_removal \
     -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent
 report_corners ${repair_stage}_timing
