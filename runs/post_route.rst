@@ -362,3 +362,174 @@ another net (runs/route.rst, section 24), so the router's saved guide
 updates are not the whole cause. Open: find why the incremental global
 routing cannot reach every pin of some placement buffers' nets, then run
 the rest of the stage.
+
+8. Run 14's repair: trees from Steiner trees, no buffer removal (commit ``ec903a0``)
+====================================================================================
+
+Cause
+-----
+
+Two probes by hand on run 14's routed database (``openroad`` on the
+stage's own settings, 8 threads) found why ``repair_design`` stopped on
+RSZ-0074:
+
+- With the extracted parasitics read and nothing else changed, a fresh
+  ``global_route`` of the routed database printed ``Routed nets: 0`` and
+  ``Total wirelength: 0 um`` in 30 s: the global router skips every net
+  that is routed in detail, so it holds no route for them.
+- ``repair_timing`` (the threshold swaps) makes the routed wires the
+  parasitics' source on a routed database, and with that source the
+  resizer builds a net's buffer tree from the global router's routes. A
+  net without one gives a tree that reaches only the pins in the
+  driver's own grid cell: "found route to 1 pins, expected 4". With the
+  source set to global routing after the fresh global routing, the
+  estimate warned ``EST-0026 Missing route to pin`` on over a thousand
+  pins and ``repair_design`` stopped on the same net, net30470, again.
+- In the first probe, with no source set (``EST-0027``, wire load for the
+  changed nets), ``repair_design`` built its trees from Steiner trees and
+  ended: 506 slew violations found, 427 buffers in 491 nets, 90 s.
+
+The stage's guides were therefore never the cause (section 7's
+candidate), and neither were the cells that the global routing stage
+moved.
+
+Change
+------
+
+- After the threshold swaps, the stage sets the parasitics' source to
+  placement (``est::set_parasitics_src placement``). The slew repair then
+  builds its trees from Steiner trees, and the nets that it makes or
+  changes are estimated with the corrected wire resistance and
+  capacitance, while every other net keeps its extracted parasitics.
+  Once new nets are unrouted, ``repair_timing`` keeps that source.
+- The first run with that change got through ``repair_design`` (417
+  buffers in 479 nets, 54 cells resized, setup -12.5 ps, TNS -146.7 ps)
+  and stopped at the first step of ``repair_timing`` on ``[ERROR
+  GRT-0703] No segment was found in the routing that connects to the pin
+  position``. Its first move is buffer removal, which joins two nets; the
+  global router, which follows every change in its incremental mode,
+  then merges the two nets' routes, and a net routed in detail has none.
+  ``repair_timing`` now runs with ``-skip_buffer_removal``.
+
+Run 14, repair
+--------------
+
+``make post_route`` with commit ``ec903a0`` (4 threads for the repair):
+
+::
+
+   slack routed func ss setup -97.9 tns -17607.4 hold -7.8
+   slack routed func ff setup 369.0 tns 0.0 hold -26.9
+   electrical routed ss slew_data 701 slew_clock 0 capacitance 0 fanout 0
+   [INFO RSZ-0051] Resized 399 instances: 0 up, 0 up match, 0 down, 399 VT
+   slack post_route_vt_swap func ss setup 0.0 tns 0.0 hold -9.3
+   [INFO RSZ-0034] Found 494 slew violations.
+   [INFO RSZ-0038] Inserted 417 buffers in 479 nets.
+   slack post_route_design func ss setup -12.5 tns -146.7 hold -7.8
+   [INFO RSZ-0040] Inserted 1 buffers.
+   [INFO RSZ-0051] Resized 8 instances: 3 up, 0 up match, 0 down, 5 VT
+   [INFO RSZ-0043] Swapped pins on 2 instances.
+   [INFO RSZ-0046] Found 653 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 149 hold buffers.
+   slack post_route_timing func ss setup 0.0 tns 0.0 hold 12.0
+   slack post_route_timing func ff setup 369.0 tns 0.0 hold 10.0
+   cells swapped in place: 371, cells changed by the repair: 2835, nets unwired: 4854
+
+The repair took about 45 minutes from the start of the stage (extraction,
+reading the SPEF twice, 15 minutes of swaps). The figures after
+``repair_design`` and ``repair_timing`` are on the mixed parasitics
+(extracted for untouched nets, estimated for the others); the rerouted
+block's extracted figures follow below.
+
+The count of changed cells (2,835) is far above the 567 new and about 60
+resized cells: a cell whose input moved to a new buffer's net counts as
+changed, and the stage then takes the wires off all of its nets, its
+output's too. So 4,854 nets lost their wires, and the rerouting is
+nearly a full routing (iteration 0 left 35,131 violations after 29
+minutes at 12 threads; the router's own count gave a peak of 47.6 GB,
+and the machine had 2.7 GB in swap at the time). A net needs new wires only when its pins
+changed or a cell on it moved or changed its layout; that rule is the
+next change to the stage.
+
+Run 14, rerouted
+----------------
+
+The router (12 threads, jemalloc) ran pin access in 9.0 minutes and then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30
+
+   * - Iteration
+     - Violations after it
+     - Minutes
+   * - 0
+     - 35,131
+     - 29.3
+   * - 1
+     - 4,769
+     - 29.4
+   * - 2
+     - 3,669
+     - 8.2
+   * - 3
+     - 655
+     - 6.6
+   * - 4
+     - 241
+     - 4.0
+   * - 5
+     - 16
+     - 1.4
+   * - 6, 7 (guide tiles)
+     - 5, 5
+     - 0.6, 0.6
+   * - 8 (stubborn tiles)
+     - 0
+     - 6.5
+
+``detailed_route`` took 1 h 28 min in all, with no pin-access stop, and
+the stage 2 h 19 min from its start to its last report. Extracted after
+the rerouting (``post_route.spef``):
+
+::
+
+   slack post_route func ss setup -46.4 tns -2993.4 hold 11.8
+   slack post_route func ff setup 368.9 tns 0.0 hold 3.7
+   electrical post_route ss slew_data 128 slew_clock 0 capacitance 0 fanout 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Extracted, SS unless named
+     - Routed (detail_route)
+     - Rerouted (post_route)
+   * - Setup, ps
+     - -97.9
+     - -46.4
+   * - Setup TNS, ps
+     - -17,607.4
+     - -2,993.4
+   * - Hold at SS / FF, ps
+     - -7.8 / -26.9
+     - +11.8 / +3.7
+   * - Data pins over 150 ps
+     - 701
+     - 128
+   * - Clock pins over 80 ps
+     - 0
+     - 0
+   * - Router violations
+     - 0
+     - 0
+
+Hold is met at both corners. Setup lost 46.4 ps against the repair's own
+estimate of 0.0 ps, on the matcher's price and row registers
+(``u_matcher.g_output[2].u_price.price[5]``; the worst path's clock
+reconvergence pessimism removed is 36.4 ps at SS, and 49.8 ps on the worst
+hold path at SS). The 128 pins left over 150 ps include the clock gates'
+scan-enable pins of the weight quantiser's columns (about 230 ps) and one
+cloned lane gate of reader 1 (382.1 ps): their nets are estimated far
+lighter than extracted, so the repair on the estimate left them. The ECO
+stage runs the same repair on these extracted parasitics.

@@ -18,7 +18,8 @@ relieved placement (section 20), and runs 11 and 12 its rebuilds on new
 machines (sections 21 and 22), and run 13 the abutted balance chains
 routed (section 23), with the estimate that later proved to lack the
 capacitance of M2 to M4, and run 14 the corrected estimate routed, on
-parasitics extracted by the post-route stage (section 24). Overflow is
+parasitics extracted by the post-route stage (section 24; its repair in
+runs/post_route.rst, section 8). Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
@@ -256,6 +257,26 @@ counted before detailed routing.
      - 0 router violations
      - not taken
      - about 15 for the swaps at 4 threads; the stage then stopped on RSZ-0074
+   * - 14
+     - post-route repair on its own estimate (flow ec903a0)
+     - 16
+     - 0.0
+     - 0
+     - +12.0 (FF +10.0)
+     - 0
+     - not counted
+     - not taken
+     - about 45 at 4 threads (extraction, swaps, slew and timing repair)
+   * - 14
+     - rerouted after the post-route repair, extracted
+     - 16
+     - -46.4
+     - -2,993
+     - +11.8 (FF +3.7)
+     - 0
+     - 0 router violations
+     - not taken
+     - 139 for the stage, 88 of them detailed routing at 12 threads (pin access 9)
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.

@@ -22,8 +22,9 @@ from run 9, with the flow of commit `d255e83`, and its full sign-off run
 (`signoff run signoff/sch_plane.toml --record`, runs/route.rst, section 16),
 except where the table names run 13 (flow of commit `06f1b2b`, routed but
 not yet repaired or signed off, runs/route.rst, section 23) or run 14
-(global routing with the flow of commit `d3b4add`, detailed routing and
-the post-route stage with that of `97262f6`, runs/route.rst, section 24).
+(global routing with the flow of commit `d3b4add`, detailed routing with
+that of `97262f6`, runs/route.rst, section 24, and the post-route stage
+with that of `ec903a0`, runs/post_route.rst, section 8).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,10 +45,10 @@ the post-route stage with that of `97262f6`, runs/route.rst, section 24).
 | Clock latency, free and gated registers, SS | balanced | 433 and 427 ps mean | run 8, runs/route.rst |
 | Setup and hold at global routing, `func` | not negative | setup -12.6 ps (TNS -155 ps) at SS, hold +26.0 ps at SS and +9.9 ps at FF | runs 8 and 9, runs/route.rst |
 | Scan shift through 16 chains in tree order, four-state reset check | pass | pass on the final netlist, 31,557 flops (reset check with two waived flops) | run 9, `make gate_checks` |
-| Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints; run 14 before repair -97.9 ps, TNS -17.6 ns, and 0.0 ps after threshold swaps alone (no wire changed; slew and hold repair not yet run) | run 9, sign-off; run 14, post-route stage |
+| Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints; run 14 before repair -97.9 ps, TNS -17.6 ns; after the post-route repair and rerouting -46.4 ps, TNS -3.0 ns (ECO stage not yet run) | run 9, sign-off; run 14, post-route stage |
 | Clock skew at port registers, clock transition at TT | 62.5 ps, 60 ps | 82.7 ps at SS (one register), 157.8 ps on 115 clock pins | run 9, sign-off |
-| Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`) | run 9, sign-off |
-| Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps | run 9, sign-off |
+| Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`); run 14 after the post-route repair, `func` +11.8 ps at SS and +3.7 ps at FF (`shift` not yet measured) | run 9, sign-off; run 14, post-route stage |
+| Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps; run 14 after the post-route repair, 128 pins over at SS, worst 382.1 ps (a clock gate's scan enable) | run 9, sign-off; run 14, post-route stage |
 | Clock transition | at most 80 ps | 12 clock nets over at SS, worst 161.5 ps | run 9, `make check_final` |
 | Clock nets above the leaves on M6 and M7 | beyond pin access | 2,301 of 5,234 nets leave them, 2,967 um of wire beyond pin access | run 13, routed, the check of `make clock_layer_report` |
 | SLVT share | at most 35% of cells | 7.7% | run 9, `make check_final` |
@@ -116,11 +117,16 @@ router converged to no violation in 2 hours 7 minutes at 12 threads
 at FF, and 701 pins exceed 150 ps. The post-route stage now swaps
 threshold flavours first, which keeps every wire since the flavours
 share one layout: 399 swaps took setup at SS to 0.0 ps with no negative
-slack left. Its slew repair then stopped on RSZ-0074, where the
-incremental global routing could not reach every pin of a placement
-buffer's net (cause not yet found), so hold, transitions and
-the rerouting are not yet repaired and there is no repaired routed
-database. Sign-off's layout groups on the routed database before repair
+slack left. Its slew repair then stopped on RSZ-0074: the global router
+keeps no route for a net routed in detail, and the resizer built its
+buffer trees from those routes. The stage now builds them from Steiner
+trees, and leaves buffer removal out of the timing repair (GRT-0703 on
+the same cause); with that (commit `ec903a0`, runs/post_route.rst,
+section 8) the repair inserted 417 slew and 149 hold buffers and the
+rerouting ended with no violation. Extracted, setup misses by 46.4 ps at
+SS (TNS -3.0 ns, on the matcher's price and row registers), hold is met
+(+11.8 ps at SS, +3.7 ps at FF), and 128 pins exceed 150 ps. The ECO
+stage, which runs the same repair on those parasitics, follows. Sign-off's layout groups on the routed database before repair
 (`--only`, not a sign-off) found LVS clean, with every pin and port on
 its net and no short, and passed placement, grid and macros.
 `make handoff` builds the chip's views from run 9's final database, and
