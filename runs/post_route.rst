@@ -533,3 +533,34 @@ scan-enable pins of the weight quantiser's columns (about 230 ps) and one
 cloned lane gate of reader 1 (382.1 ps): their nets are estimated far
 lighter than extracted, so the repair on the estimate left them. The ECO
 stage runs the same repair on these extracted parasitics.
+
+Run 14, ECO stage
+-----------------
+
+``make gds`` then ran the ECO stage (the same script on ``post_route.odb``
+and its extraction, flow of commit ``ec903a0``). Its repair:
+
+::
+
+   slack routed func ss setup -46.4 tns -2993.4 hold 11.8
+   slack routed func ff setup 368.9 tns 0.0 hold 3.7
+   electrical routed ss slew_data 128 slew_clock 0 capacitance 0 fanout 0
+   [INFO RSZ-0051] Resized 110 instances: 0 up, 0 up match, 0 down, 110 VT
+   slack eco_vt_swap func ss setup 0.0 tns 0.0 hold 11.8
+   [INFO RSZ-0034] Found 120 slew violations.
+   [INFO RSZ-0038] Inserted 36 buffers in 120 nets.
+   slack eco_design func ss setup -8.7 tns -69.4 hold 11.8
+   [INFO RSZ-0043] Swapped pins on 3 instances.
+   [INFO RSZ-0046] Found 36 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 19 hold buffers.
+   slack eco_timing func ss setup 0.1 tns 0.0 hold 11.8
+   slack eco_timing func ff setup 368.9 tns 0.0 hold 10.0
+   cells swapped in place: 103, cells changed by the repair: 232, nets unwired: 710
+
+Threshold swaps again closed setup on the estimate (110 cells), and the
+ECO's rerouting touched 710 nets against the post-route stage's 4,854.
+Pin access still took 11.1 minutes, and the router's iteration 0 about
+27 minutes, so a small change still costs the router's full passes over
+the die. The rerouting, the final database, the GDS and the sign-off run
+had not ended when this record was written; their figures are not given
+here.
