@@ -559,8 +559,11 @@ and its extraction, flow of commit ``ec903a0``). Its repair:
 
 Threshold swaps again closed setup on the estimate (110 cells), and the
 ECO's rerouting touched 710 nets against the post-route stage's 4,854.
-Pin access still took 11.1 minutes, and the router's iteration 0 about
-27 minutes, so a small change still costs the router's full passes over
-the die. The rerouting, the final database, the GDS and the sign-off run
+Pin access still took 11.1 minutes, and the router's iteration 0 took
+29.4 minutes and left 7,807 violations, with a peak of 47.8 GB by the
+router's own count, as much as for the post-route stage's 4,854 nets. The
+time and memory of iteration 0 therefore do not follow the count of nets
+to reroute: a small change still costs a full pass over the die, and the
+memory is the first thing to cut there. The rerouting, the final database, the GDS and the sign-off run
 had not ended when this record was written; their figures are not given
 here.
