@@ -564,6 +564,19 @@ Pin access still took 11.1 minutes, and the router's iteration 0 took
 router's own count, as much as for the post-route stage's 4,854 nets. The
 time and memory of iteration 0 therefore do not follow the count of nets
 to reroute: a small change still costs a full pass over the die, and the
-memory is the first thing to cut there. The rerouting, the final database, the GDS and the sign-off run
-had not ended when this record was written; their figures are not given
-here.
+memory is the first thing to cut there. The rerouting ended with no violation after iteration 9. Extracted
+(``eco.spef``):
+
+::
+
+   router violations: 0
+   slack eco func ss setup -22.2 tns -957.6 hold 12.1
+   slack eco func ff setup 368.9 tns 0.0 hold 8.1
+   electrical eco ss slew_data 126 slew_clock 0 capacitance 0 fanout 0
+
+Setup at SS went from -46.4 to -22.2 ps (TNS -3.0 to -1.0 ns) and hold
+stays met, but the data pins over 150 ps went only from 128 to 126: a
+repair that builds its buffer trees on estimated wires does not mend
+slews that only the extracted wires show, and a second round of the same
+repair will not either. The final database, the GDS and the sign-off
+run had not ended when this record was written.

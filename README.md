@@ -127,9 +127,11 @@ rerouting ended with no violation. Extracted, setup misses by 46.4 ps at
 SS (TNS -3.0 ns, on the matcher's price and row registers), hold is met
 (+11.8 ps at SS, +3.7 ps at FF), and 128 pins exceed 150 ps. The ECO
 stage runs the same repair on those parasitics: it swapped 110 cells and
-added 36 slew and 19 hold buffers, with 710 nets to reroute. Its
-rerouting, run 14's final database and a sign-off run of it are not yet
-recorded, so signoff/pending still gives run 9's figures. Sign-off's layout groups on the routed database before repair
+added 36 slew and 19 hold buffers, with 710 nets to reroute, and after
+its rerouting (no violation) setup misses by 22.2 ps at SS (TNS -1.0
+ns), hold is met (+12.1 ps at SS, +8.1 ps at FF), and 126 pins still
+exceed 150 ps. Run 14's final database and a sign-off run of it are not
+yet recorded, so signoff/pending still gives run 9's figures. Sign-off's layout groups on the routed database before repair
 (`--only`, not a sign-off) found LVS clean, with every pin and port on
 its net and no short, and passed placement, grid and macros.
 `make handoff` builds the chip's views from run 9's final database, and
