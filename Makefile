@@ -146,8 +146,8 @@ $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing De
 # it changed. The ECO stage runs the same repair on its result, for the
 # violations that the rerouting leaves, and skips the router when the
 # repair changes nothing.
-$(eval $(call layout_stage,post_route,post_route.tcl,detail_route,Repair Routing Routing_capacity Post_route Legalization,detail_route.odb,$(TREE_COMMON) $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl))
-$(eval $(call layout_stage,eco,eco.tcl,post_route,Repair Routing Routing_capacity Post_route Legalization,post_route.odb,$(TREE_COMMON) $(SCRIPTS)/post_route.tcl $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl))
+$(eval $(call layout_stage,post_route,post_route.tcl,detail_route,Repair Routing Routing_capacity Post_route Legalization,detail_route.odb,$(TREE_COMMON) $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/slew_repair.tcl))
+$(eval $(call layout_stage,eco,eco.tcl,post_route,Repair Routing Routing_capacity Post_route Legalization,post_route.odb,$(TREE_COMMON) $(SCRIPTS)/post_route.tcl $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/slew_repair.tcl))
 
 .PHONY: route
 route: detail_route

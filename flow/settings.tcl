@@ -200,6 +200,15 @@ set post_route_threads         12
 set post_route_end_iteration   24
 # Reruns of the router after a pin without an access point (DRT-1231)
 set post_route_access_reruns   3
+# Setup margin of the post-route repair, which times the nets that it
+# makes on an estimate. After run 14's post-route repair, setup on the
+# estimate was 0.0 ps and -46.4 ps on the rerouted wires; after its ECO
+# repair 0.1 and -22.2 ps.
+set post_route_setup_margin    30
+# Rounds of the slew repair on extracted parasitics, and the buffer that
+# it places near loads whose driver it cannot strengthen
+set post_route_slew_rounds     4
+set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 
 # ===========================================================================
 # Legalization

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] slew_repair.tcl]
 
 # The ECO stage runs this script again on the repaired database.
 if {![info exists repair_stage]} {
@@ -111,10 +112,18 @@ global_route -start_incremental
 # Threshold swaps come first. The three flavours of a cell share one layout
 # apart from their implant layers, so a swap keeps every wire, and only the
 # misses that it leaves are repaired with cells that need rerouting.
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap \
+repair_timing -setup -setup_margin $post_route_setup_margin -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp
 report_corners ${repair_stage}_vt_swap
+
+# Slews that the extracted wires show are repaired on those wires, before
+# the estimate takes over (slew_repair.tcl).
+set slew [slew_repair::run $post_route_slew_rounds $post_route_slew_buffer]
+puts "slew repair on extracted parasitics: [dict get $slew before] data pins over before,\
+ [dict get $slew after] after, [dict get $slew resized] drivers resized,\
+ [dict get $slew buffered] buffers placed"
+report_corners ${repair_stage}_slew
 
 # On a routed database repair_timing makes the routed wires the source of
 # parasitics, and repair_design then builds each net's buffer tree from the
@@ -136,7 +145,7 @@ report_corners ${repair_stage}_design
 # repair stopped on GRT-0703 ("No segment was found in the routing that
 # connects to the pin position") at its first step on run 14.
 repair_timing -setup -hold -skip_buffer_removal \
-    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -setup_margin $post_route_setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent
 report_corners ${repair_stage}_timing
 
@@ -210,37 +219,65 @@ proc same_layout {old new} {
     return [expr {[dict get $layouts $old] eq [dict get $layouts $new]}]
 }
 
-# A net is rerouted when a cell on it is new, removed, resized, moved or
-# had its pins swapped, before or after the repair.
+# A net is rerouted when its pins changed (a cell added to it or taken off
+# it, or pins swapped), or when a cell on it is new or was moved or resized
+# to another layout. A cell whose output alone went to a new net keeps the
+# wires of its other pins: run 14 unwired every net of each changed cell,
+# 4,854 nets for 2,835 cells.
 set after [cell_states $block]
+
+# Pins of each signal net, before and after the repair
+proc net_pins {states} {
+    set pins [dict create]
+    dict for {name state} $states {
+        foreach {pin net} [lindex $state 3] {
+            dict lappend pins $net $name/$pin
+        }
+    }
+    return $pins
+}
+set pins_before [net_pins $before]
+set pins_after  [net_pins $after]
+
 set dirty [dict create]
 set changed 0
 set swapped 0
+set moved 0
 dict for {name state} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed
+    set relaid 1
     if {[dict exists $before $name]} {
         set old [dict get $before $name]
-        if {[lrange $old 1 end] eq [lrange $state 1 end] &&
+        if {[lrange $old 1 2] eq [lrange $state 1 2] &&
             [same_layout [lindex $old 0] [lindex $state 0]]} {
-            incr swapped
-            continue
+            set relaid 0
+            if {[lindex $old 0] ne [lindex $state 0]} {
+                incr swapped
+            }
         }
     }
-    incr changed
-    foreach {pin net} [lindex $state 3] {
-        dict set dirty $net 1
-    }
-    if {[dict exists $before $name]} {
-        foreach {pin net} [lindex [dict get $before $name] 3] {
+    if {$relaid} {
+        incr moved
+        foreach {pin net} [lindex $state 3] {
             dict set dirty $net 1
         }
     }
 }
-dict for {name state} $before {
-    if {[dict exists $after $name]} continue
-    incr changed
-    foreach {pin net} [lindex $state 3] {
+dict for {net pins} $pins_after {
+    if {![dict exists $pins_before $net] ||
+        [lsort [dict get $pins_before $net]] ne [lsort $pins]} {
         dict set dirty $net 1
+    }
+}
+dict for {net pins} $pins_before {
+    if {![dict exists $pins_after $net]} {
+        dict set dirty $net 1
+    }
+}
+foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+        incr changed
     }
 }
 
@@ -254,7 +291,7 @@ foreach name [dict keys $dirty] {
         incr unwired
     }
 }
-puts "cells swapped in place: $swapped, cells changed by the repair: $changed, nets unwired: $unwired"
+puts "cells changed by the repair: $changed, of them swapped in place: $swapped, new, moved or relaid: $moved, nets unwired: $unwired"
 
 # Routed around the detailed wires, the changed nets leave overflow, and
 # with the default of 50 iterations this step took three quarters of an
@@ -281,7 +318,7 @@ file delete -force $snapshots
 file mkdir $snapshots
 detailed_route_debug -snapshot_dir $snapshots
 set_debug_level DRT snapshot 1
-for {set run 0} {$changed > 0} {incr run} {
+for {set run 0} {$unwired > 0} {incr run} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
@@ -310,7 +347,7 @@ for {set run 0} {$changed > 0} {incr run} {
 }
 set_debug_level DRT snapshot 0
 file delete -force $snapshots
-if {$changed > 0} {
+if {$unwired > 0} {
     puts "router violations: [drt::detailed_route_num_drvs]"
 } else {
     puts "router violations: none, nothing was rerouted"
