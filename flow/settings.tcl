@@ -190,10 +190,10 @@ set route_end_iteration    24
 # Post route
 # ===========================================================================
 
-# The repair and its timing take four threads. The router takes as many
-# as the detailed routing stage, and its count stays fixed, since its
-# result depends on it.
-set post_route_repair_threads  4
+# The extraction, the repair and its timing take eight threads, since
+# the stage runs alone. The router takes as many as the detailed routing
+# stage, and its count stays fixed, since its result depends on it.
+set post_route_repair_threads  8
 set post_route_threads         12
 # Iterations from 0 to 2 only route the nets without wires, and the later
 # ones work on the violations, those left by the first routing included.
