@@ -580,3 +580,74 @@ repair that builds its buffer trees on estimated wires does not mend
 slews that only the extracted wires show, and a second round of the same
 repair will not either. The final database, the GDS and the sign-off
 run had not ended when this record was written.
+
+9. Slews on extracted wires, fewer rerouted nets, a setup margin (commits ``91d6f56``, ``5d09c4e``)
+===================================================================================================
+
+Cause
+-----
+
+Run 14 left 126 data pins over 150 ps after two rounds of the same repair.
+``repair_design`` sizes and buffers a net from a Steiner estimate of its
+wire, so a net that the estimate finds light but extraction finds heavy
+is never seen as a violator. Both repairs also took every net of any
+changed cell off the routing: a cell whose output alone went to a new
+buffer lost the wires of its inputs too (4,854 nets for 2,835 changed
+cells), and each rerouted net moved from the repair's estimate to new
+extracted values.
+
+Change
+------
+
+- ``flow/scripts/slew_repair.tcl`` reads the SS slew violators from the
+  timer on the parasitics that the session holds, which in the
+  post-route stage are the extracted ones. A combinational driver takes
+  the next stronger cell of its family and threshold flavour (no
+  dont-use cell, no delay, sequential or clock-gate cell); a net whose
+  driver is sequential or already the strongest gets a buffer
+  (``BUFx6f``) at the centre of its violating loads, or of the farther
+  half of its loads when only the driver pin is over. It times again
+  before each of its four rounds, and runs after the threshold swaps and
+  before the estimate takes over. It stops when the timer has no scene
+  ``ss``, since the report is then empty, as with no violator (seen to
+  fail on a session without that scene).
+- A net is unwired only when its pins changed (a cell added to it or
+  taken off it, pins swapped), or when a cell on it is new, or was moved
+  or resized to another layout. The router runs only when a net was
+  unwired.
+- The stage's timing repair keeps a setup margin of 30 ps
+  (``post_route_setup_margin``), against the 46.4 ps and 22.2 ps that run
+  14 lost from the repair's estimate to the rerouted extraction.
+- Extraction and repair take eight threads, since the stage runs alone.
+
+Probes
+------
+
+On a routed copy of the flow's own ``gcd`` example (ASAP7, RVT, SS and
+FF, its own extraction read as SPEF), with the slew limit set to 60 ps to
+make violators:
+
+- the repair took 141 pins over the limit to 83, 38 and 16 in three
+  rounds, with 5 drivers resized and 33 buffers placed;
+- ``replace_cell`` keeps a net's extracted wire capacitance (3.777 fF
+  before and after), and the driver's stronger cell took one load's slew
+  from 125.4 to 76.9 ps;
+- after one round (2 drivers resized, 17 buffers), 95 cells had changed,
+  19 of them new or relaid, and 36 nets were to be unwired, where the
+  rule before would have unwired every net of the 95 cells;
+- ``repair_design`` with the placement source, given nothing to repair,
+  left every extracted wire capacitance as read; a threshold-swap
+  ``repair_timing`` (327 swaps) left them too. Nets that the resizer
+  itself sizes under the detailed-routing source can lose theirs (one net
+  read 0.000 fF after a ``SizeUpMove``), which is why sizing beyond the
+  swaps stays behind the switch to the placement source.
+
+Not done
+--------
+
+The change has not yet run on sch_plane. The router's strategy, read in
+OpenROAD's source, rips up only unrouted nets in iterations 0 to 2 when
+the design holds routing, but still builds every worker of the die in
+iteration 0, which is why that iteration took 29 minutes and 47.8 GB for
+710 nets as for 4,854: fewer unwired nets shorten the later iterations
+and disturb fewer extracted values, not that pass.
