@@ -118,8 +118,13 @@ repair_timing -setup -setup_margin $post_route_setup_margin -sequence vt_swap \
 report_corners ${repair_stage}_vt_swap
 
 # Slews that the extracted wires show are repaired on those wires, before
-# the estimate takes over (slew_repair.tcl).
+# the estimate takes over (slew_repair.tcl). The timer runs on one thread
+# there: with eight, run 15's stage stopped on signal 11 in the timer's
+# levelling (sta::BfsIterator::checkLevel, in a worker thread) while it
+# timed the repair's second round of changes.
+set_thread_count 1
 set slew [slew_repair::run $post_route_slew_rounds $post_route_slew_buffer]
+set_thread_count $post_route_repair_threads
 puts "slew repair on extracted parasitics: [dict get $slew before] data pins over before,\
  [dict get $slew after] after, [dict get $slew resized] drivers resized,\
  [dict get $slew buffered] buffers placed"
