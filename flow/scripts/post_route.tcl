@@ -117,18 +117,6 @@ repair_timing -setup -setup_margin $post_route_setup_margin -sequence vt_swap \
     -skip_size_down -skip_last_gasp
 report_corners ${repair_stage}_vt_swap
 
-# Slews that the extracted wires show are repaired on those wires, before
-# the estimate takes over (slew_repair.tcl). The timer runs on one thread
-# there: with eight, run 15's stage stopped on signal 11 in the timer's
-# levelling (sta::BfsIterator::checkLevel, in a worker thread) while it
-# timed the repair's second round of changes.
-set_thread_count 1
-set slew [slew_repair::run $post_route_slew_rounds $post_route_slew_buffer]
-set_thread_count $post_route_repair_threads
-puts "slew repair on extracted parasitics: [dict get $slew before] data pins over before,\
- [dict get $slew after] after, [dict get $slew resized] drivers resized,\
- [dict get $slew buffered] buffers placed"
-report_corners ${repair_stage}_slew
 
 # On a routed database repair_timing makes the routed wires the source of
 # parasitics, and repair_design then builds each net's buffer tree from the
@@ -141,6 +129,26 @@ report_corners ${repair_stage}_slew
 # net keeps its extracted parasitics. Once the new nets are unrouted,
 # repair_timing keeps that source.
 est::set_parasitics_src placement
+
+# Slews that the extracted wires show are found on those wires, before
+# repair_design works on its estimate (slew_repair.tcl). It runs with
+# the placement source already set: under the detailed-routing source
+# that repair_timing leaves, each insert_buffer made the global router
+# take the routed wires of the net off its grid, and run 15's stage
+# stopped there on signal 11 (grt::GlobalRouter::removeWireUsage, from
+# est::EstimateParasitics::updateParasitics). Under the placement source
+# a changed net is estimated again and every other net keeps its
+# extraction. The timer runs on one thread there: with eight, the first
+# attempt stopped on signal 11 in the timer's levelling
+# (sta::BfsIterator::checkLevel) in the same repair.
+set_thread_count 1
+set slew [slew_repair::run $post_route_slew_rounds $post_route_slew_buffer]
+set_thread_count $post_route_repair_threads
+puts "slew repair on extracted parasitics: [dict get $slew before] data pins over before,\
+ [dict get $slew after] after, [dict get $slew resized] drivers resized,\
+ [dict get $slew buffered] buffers placed"
+report_corners ${repair_stage}_slew
+
 repair_design -slew_margin $repair_slew_margin
 report_corners ${repair_stage}_design
 
