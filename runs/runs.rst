@@ -19,7 +19,8 @@ machines (sections 21 and 22), and run 13 the abutted balance chains
 routed (section 23), with the estimate that later proved to lack the
 capacitance of M2 to M4, and run 14 the corrected estimate routed, on
 parasitics extracted by the post-route stage (section 24; its repair in
-runs/post_route.rst, section 8). Overflow is
+runs/post_route.rst, section 8), and run 15 its rebuild from synthesis on
+a new machine (section 25). Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
@@ -277,6 +278,27 @@ counted before detailed routing.
      - 0 router violations
      - not taken
      - 139 for the stage, 88 of them detailed routing at 12 threads (pin access 9)
+
+   * - 15
+     - global route, setup repaired
+     - 16
+     - -8.1
+     - -59
+     - -30.9 (FF -51.6), hold left to the post-route repair
+     - 372 on M6 and M7 before the repair
+     - not run
+     - not taken
+     - 36 global route; 6 synthesis, 41 placement, 10 tree, 4 shift repair, 8 threads
+   * - 15
+     - routed, extracted, before the post-route repair
+     - 16
+     - -97.5
+     - -24,788
+     - -17.5 (FF -37.9)
+     - 372 on M6 and M7 before the global-route repair
+     - 0 router violations
+     - not taken
+     - 75 detailed routing at 12 threads under jemalloc (pin access 4, peak 43.1 GB, no swap); 178 from synthesis
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
