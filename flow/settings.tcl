@@ -206,8 +206,12 @@ set post_route_access_reruns   3
 # repair 0.1 and -22.2 ps.
 set post_route_setup_margin    30
 # Rounds of the slew repair on extracted parasitics, and the buffer that
-# it places near loads whose driver it cannot strengthen
-set post_route_slew_rounds     4
+# it places near loads whose driver it cannot strengthen. One round: in
+# run 15, each time the timer read the slews after a second round of
+# changes, it stopped on signal 11 (sta::CheckSlews::clockDomains, and
+# sta::BfsIterator::checkLevel), while the first round's changes timed
+# cleanly.
+set post_route_slew_rounds     1
 set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 
 # ===========================================================================
