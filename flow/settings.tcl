@@ -206,12 +206,14 @@ set post_route_access_reruns   3
 # repair 0.1 and -22.2 ps.
 set post_route_setup_margin    30
 # Rounds of the slew repair on extracted parasitics, and the buffer that
-# it places near loads whose driver it cannot strengthen. One round: in
-# run 15, each time the timer read the slews after a second round of
-# changes, it stopped on signal 11 (sta::CheckSlews::clockDomains, and
-# sta::BfsIterator::checkLevel), while the first round's changes timed
-# cleanly.
-set post_route_slew_rounds     1
+# it places near loads whose driver it cannot strengthen. None for now:
+# it counts the violators and changes nothing. In run 15 its changes were
+# followed each time by signal 11 in the timer (sta::BfsIterator::
+# checkLevel and sta::CheckSlews::clockDomains when it read the slews
+# after a second round, sta::Search::deletePathsIncr when the hold repair
+# undid a trial after one round), where the same stage without them ran
+# through on run 14 (runs/post_route.rst, section 10).
+set post_route_slew_rounds     0
 set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 
 # ===========================================================================

@@ -24,7 +24,9 @@ except where the table names run 13 (flow of commit `06f1b2b`, routed but
 not yet repaired or signed off, runs/route.rst, section 23) or run 14
 (global routing with the flow of commit `d3b4add`, detailed routing with
 that of `97262f6`, runs/route.rst, section 24, and the post-route stage
-with that of `ec903a0`, runs/post_route.rst, section 8).
+with that of `ec903a0`, runs/post_route.rst, section 8) or run 15 (run
+14's flow rebuilt from synthesis with commit `ab7c012`, runs/route.rst,
+section 25).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,7 +55,7 @@ with that of `ec903a0`, runs/post_route.rst, section 8).
 | Clock nets above the leaves on M6 and M7 | beyond pin access | 2,301 of 5,234 nets leave them, 2,967 um of wire beyond pin access | run 13, routed, the check of `make clock_layer_report` |
 | SLVT share | at most 35% of cells | 7.7% | run 9, `make check_final` |
 | Utilization, routed | 52% at the outline | 56.8% | run 9, `make check_floorplan_final` |
-| Detailed routing | no violation | none after iteration 7, 2 h 7 min at 12 threads, peak 43.0 GB | run 14, runs/route.rst |
+| Detailed routing | no violation | none after iteration 8, 75 min with pin access at 12 threads, peak 43.1 GB, no swap | run 15, runs/route.rst |
 | DRC and LVS | no class beyond a stock block's, clean | run 9: DRC 154 markers in 10 rules beyond a stock block's, all over the matcher, LVS 156 shorts; run 14 before repair: LVS clean, DRC not yet read | run 9, sign-off; run 14, sign-off `--only` |
 | IR drop, static | at most 3% per rail | 0.79% on VDD, 0.62% on VSS (SRAM power as stated, so an estimate) | run 9, sign-off |
 
