@@ -651,3 +651,80 @@ the design holds routing, but still builds every worker of the die in
 iteration 0, which is why that iteration took 29 minutes and 47.8 GB for
 710 nets as for 4,854: fewer unwired nets shorten the later iterations
 and disturb fewer extracted values, not that pass.
+
+10. Run 15's post-route stage: the slew repair's changes and signal 11
+======================================================================
+
+The stage ran on run 15's routed database (runs/route.rst, section 25)
+four times, each with the flow of the commit named. Every attempt began
+the same way:
+
+::
+
+   slack routed func ss setup -97.5 tns -24787.7 hold -17.5
+   slack routed func ff setup 364.3 tns 0.0 hold -37.9
+   electrical routed ss slew_data 647 slew_clock 0 capacitance 0 fanout 0
+   [INFO RSZ-0051] Resized 1562 instances: 0 up, 0 up match, 0 down, 1562 VT
+   slack post_route_vt_swap func ss setup -10.9 tns -60.4 hold -17.5
+
+With the 30 ps margin the threshold swaps went on to 1,562 cells (run 14:
+399 without a margin) and left setup at -10.9 ps on the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Attempt
+     - Flow
+     - Outcome
+   * - 1
+     - ``5d09c4e``, four rounds, timer on eight threads
+     - 630 data pins over 150 ps, 330 after the first round; signal 11 in
+       ``sta::BfsIterator::checkLevel`` (a timer worker thread) while the
+       slews were read after the second round
+   * - 2
+     - ``eccbbff``, timer on one thread for the repair
+     - 630, then signal 11 in ``grt::GlobalRouter::removeWireUsage``, called
+       from ``est::EstimateParasitics::updateParasitics`` inside
+       ``insert_buffer``: under the detailed-routing source that the
+       threshold swaps leave, each new buffer made the global router take
+       the routed wires of its net off the grid
+   * - 3
+     - ``c30b3c6``, repair under the placement source
+     - 630 and 330 again, then signal 11 in
+       ``sta::CheckSlews::clockDomains`` while the slews were read after
+       the second round
+   * - 4
+     - ``7857901``, one round
+     - the round ran (below), as did ``repair_design`` and the setup
+       repair; the hold repair then stopped on signal 11 in
+       ``sta::Search::deletePathsIncr``, while undoing a trial
+       (``rsz::Resizer::journalRestore``)
+
+Attempt 4's figures before it stopped, all but the first line on the
+timer's mix of extracted and estimated wires:
+
+::
+
+   slew repair on extracted parasitics: 630 data pins over before, 330 after, 206 drivers resized, 30 buffers placed
+   slack post_route_slew func ss setup -5.1 tns -11.4 hold -17.5
+   [INFO RSZ-0034] Found 400 slew violations.
+   [INFO RSZ-0038] Inserted 291 buffers in 388 nets.
+   slack post_route_design func ss setup 5.4 tns 0.0 hold -17.5
+   [INFO RSZ-0046] Found 686 endpoints with hold violations.
+
+One round of the repair halved the slews that extraction shows (630 to
+330 pins) and gained 5.8 ps of setup, since most of it was stronger
+drivers. A probe on the same database, with every step on one thread and
+the second and later rounds kept off the buffers and nets that the first
+had made, ran four rounds through: 630, 330, 263 and 219 pins, 414
+drivers resized and 35 buffers placed. So the stops follow changes on
+cells and nets that the repair itself had made, or a state that its
+changes leave to the resizer's later trials; which, is not settled.
+
+The committed flow therefore holds the repair at no rounds (commit
+``680bc13``): it counts the violators on extraction and changes nothing,
+and the stage is otherwise run 14's with the 30 ps margin, the new net
+rule and eight threads. That stage was started on run 15's routed
+database and had not ended when this record was written; its result is
+not recorded.
