@@ -645,7 +645,7 @@ make violators:
 Not done
 --------
 
-The change has not yet run on sch_plane. The router's strategy, read in
+Its run on sch_plane (run 15) is in section 10. The router's strategy, read in
 OpenROAD's source, rips up only unrouted nets in iterations 0 to 2 when
 the design holds routing, but still builds every worker of the die in
 iteration 0, which is why that iteration took 29 minutes and 47.8 GB for
