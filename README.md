@@ -133,7 +133,20 @@ added 36 slew and 19 hold buffers, with 710 nets to reroute, and after
 its rerouting (no violation) setup misses by 22.2 ps at SS (TNS -1.0
 ns), hold is met (+12.1 ps at SS, +8.1 ps at FF), and 126 pins still
 exceed 150 ps. Run 14's final database and a sign-off run of it are not
-yet recorded, so signoff/pending still gives run 9's figures. Sign-off's layout groups on the routed database before repair
+yet recorded, so signoff/pending still gives run 9's figures. Run 15 (runs/route.rst, section 25) rebuilt run 14's flow from synthesis
+on a new machine with commit `ab7c012`: 178 minutes from synthesis to a
+routed database with no router violation (iteration 8, peak 43.1 GB, no
+swap). Extracted, before repair, setup misses by 97.5 ps at SS (TNS
+-24.8 ns), hold by 37.9 ps at FF, and 647 data pins exceed 150 ps. A new
+slew repair that reads its violators from the extracted wires halved
+them in one round (630 to 330 pins, mostly by stronger drivers), but
+each attempt that used its changes ended on a segmentation fault in the
+timer or the resizer afterwards (runs/post_route.rst, section 10), so
+the flow holds it at no rounds. The post-route stage of commit
+`680bc13` (30 ps setup margin, only nets whose pins changed rerouted)
+was running on run 15 when this was written; no figure of it, and no
+final database or sign-off run of runs 14 or 15, is recorded.
+Sign-off's layout groups on the routed database before repair
 (`--only`, not a sign-off) found LVS clean, with every pin and port on
 its net and no short, and passed placement, grid and macros.
 `make handoff` builds the chip's views from run 9's final database, and
