@@ -725,6 +725,22 @@ changes leave to the resizer's later trials; which, is not settled.
 The committed flow therefore holds the repair at no rounds (commit
 ``680bc13``): it counts the violators on extraction and changes nothing,
 and the stage is otherwise run 14's with the 30 ps margin, the new net
-rule and eight threads. That stage was started on run 15's routed
-database and had not ended when this record was written; its result is
-not recorded.
+rule and eight threads. That stage (attempt 5) ran its repair through on run
+15's routed database:
+
+::
+
+   slew repair on extracted parasitics: 630 data pins over before, 630 after, 0 drivers resized, 0 buffers placed
+   [INFO RSZ-0034] Found 467 slew violations.
+   [INFO RSZ-0038] Inserted 392 buffers in 455 nets.
+   slack post_route_design func ss setup 5.7 tns 0.0 hold -17.5
+   [INFO RSZ-0046] Found 681 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 144 hold buffers.
+   slack post_route_timing func ss setup 30.1 tns 0.0 hold 15.4
+   slack post_route_timing func ff setup 364.3 tns 0.0 hold 10.0
+   cells changed by the repair: 4314, of them swapped in place: 1552, new, moved or relaid: 1159, nets unwired: 1104
+
+On the estimate, setup keeps its 30 ps margin and hold is met at both
+corners. The new rule unwired 1,104 nets, against 4,854 for run 14's
+comparable repair. Its rerouting had begun and had not ended when this
+record was written; the routed and extracted result is not recorded.
