@@ -144,7 +144,9 @@ each attempt that used its changes ended on a segmentation fault in the
 timer or the resizer afterwards (runs/post_route.rst, section 10), so
 the flow holds it at no rounds. The post-route stage of commit
 `680bc13` (30 ps setup margin, only nets whose pins changed rerouted)
-was running on run 15 when this was written; no figure of it, and no
+repaired run 15 to +30.1 ps of setup and +15.4 / +10.0 ps of hold at SS
+and FF on its estimate, with 1,104 nets to reroute; its rerouting was
+running when this was written, so no extracted figure of it, and no
 final database or sign-off run of runs 14 or 15, is recorded.
 Sign-off's layout groups on the routed database before repair
 (`--only`, not a sign-off) found LVS clean, with every pin and port on
