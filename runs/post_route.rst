@@ -720,7 +720,14 @@ the second and later rounds kept off the buffers and nets that the first
 had made, ran four rounds through: 630, 330, 263 and 219 pins, 414
 drivers resized and 35 buffers placed. So the stops follow changes on
 cells and nets that the repair itself had made, or a state that its
-changes leave to the resizer's later trials; which, is not settled.
+changes leave to the resizer's later trials; which, is not settled. A
+second probe repeated attempt 4 with the threshold swaps and the repair's
+one round on one thread and the resizer's repairs on eight, and ran
+through: 630 to 330 pins (206 drivers resized, 30 buffers), then 291
+buffers in 388 nets and 145 hold buffers, with no stop. Attempt 4 had
+run the swaps on eight threads. The stops may therefore lie in the
+timer's threads rather than in the repair's changes; a stage run with
+one thread up to the repair's end is the next test.
 
 The committed flow therefore holds the repair at no rounds (commit
 ``680bc13``): it counts the violators on extraction and changes nothing,
