@@ -190,8 +190,9 @@ set route_end_iteration    24
 # Post route
 # ===========================================================================
 
-# The extraction, the repair and its timing take eight threads, since
-# the stage runs alone. The router takes as many as the detailed routing
+# The extraction, the legalization and the timing after rerouting take
+# eight threads, since the stage runs alone; the repair itself runs on
+# one (post_route.tcl). The router takes as many as the detailed routing
 # stage, and its count stays fixed, since its result depends on it.
 set post_route_repair_threads  8
 set post_route_threads         12
@@ -206,14 +207,14 @@ set post_route_access_reruns   3
 # repair 0.1 and -22.2 ps.
 set post_route_setup_margin    30
 # Rounds of the slew repair on extracted parasitics, and the buffer that
-# it places near loads whose driver it cannot strengthen. None for now:
-# it counts the violators and changes nothing. In run 15 its changes were
-# followed each time by signal 11 in the timer (sta::BfsIterator::
-# checkLevel and sta::CheckSlews::clockDomains when it read the slews
-# after a second round, sta::Search::deletePathsIncr when the hold repair
-# undid a trial after one round), where the same stage without them ran
-# through on run 14 (runs/post_route.rst, section 10).
-set post_route_slew_rounds     0
+# it places near loads whose driver it cannot strengthen. In run 15 the
+# stage stopped on signal 11 in the timer after the repair's changes each
+# time its timer ran on eight threads or a later round worked on the
+# repair's own buffers (runs/post_route.rst, section 10). The repair now
+# runs with the timer on one thread up to the end of the stage's repair,
+# and a later round leaves the earlier rounds' buffers and nets alone; a
+# probe of that kind ran three rounds through (630, 330, 263, 219 pins).
+set post_route_slew_rounds     3
 set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 
 # ===========================================================================

@@ -127,6 +127,12 @@ proc slew_repair::run {rounds buffer_cell} {
     set before -1
     set resized 0
     set buffered 0
+    # Buffers and nets that the repair made, by name. A later round leaves
+    # them alone: in run 15 every attempt that let a second round work on
+    # them stopped on signal 11 in the timer, while a probe that kept later
+    # rounds off them ran four rounds through (runs/post_route.rst,
+    # section 10).
+    set made [dict create]
     for {set round 0} {$round <= $rounds} {incr round} {
         set data {}
         foreach entry [violators] {
@@ -154,11 +160,14 @@ proc slew_repair::run {rounds buffer_cell} {
         }
 
         dict for {net_name pins} $by_net {
+            # Nets and buffers that an earlier round made are left alone
+            if {[dict exists $made $net_name]} continue
             set net    [get_nets $net_name]
             set driver [driver $net]
             if {$driver eq ""} continue
             set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
             set inst_name [$inst getName]
+            if {[dict exists $made $inst_name]} continue
             set master [[$inst getMaster] getName]
             if {[$inst isDoNotTouch]} continue
             set next [stronger $master]
@@ -197,8 +206,17 @@ proc slew_repair::run {rounds buffer_cell} {
             }
             set cx [expr {$sx / [llength $loads] / $dbu}]
             set cy [expr {$sy / [llength $loads] / $dbu}]
-            insert_buffer -load_pins [get_pins $loads] -buffer_cell $buffer_cell \
-                -location [list $cx $cy] -buffer_name slew_buffer -net_name slew_net
+            set made_inst [insert_buffer -load_pins [get_pins $loads] \
+                -buffer_cell $buffer_cell -location [list $cx $cy] \
+                -buffer_name slew_buffer -net_name slew_net]
+            if {$made_inst eq "" || $made_inst eq "NULL"} {
+                error "slew repair: insert_buffer made no buffer on $net_name"
+            }
+            set made_name [get_full_name $made_inst]
+            dict set made $made_name 1
+            foreach made_net [get_nets -of_objects [get_pins $made_name/*]] {
+                dict set made [get_full_name $made_net] 1
+            }
             incr buffered
         }
     }
