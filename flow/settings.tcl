@@ -208,13 +208,15 @@ set post_route_access_reruns   3
 set post_route_setup_margin    30
 # Rounds of the slew repair on extracted parasitics, and the buffer that
 # it places near loads whose driver it cannot strengthen. In run 15 the
-# stage stopped on signal 11 in the timer after the repair's changes each
-# time its timer ran on eight threads or a later round worked on the
-# repair's own buffers (runs/post_route.rst, section 10). The repair now
-# runs with the timer on one thread up to the end of the stage's repair,
-# and a later round leaves the earlier rounds' buffers and nets alone; a
-# probe of that kind ran three rounds through (630, 330, 263, 219 pins).
-set post_route_slew_rounds     3
+# stage stopped on signal 11 after the repair's changes: four times with
+# the timer on eight threads, and once more with the whole repair on one
+# thread and later rounds kept off the repair's own buffers, in an
+# insert_buffer of the second round (est::EstimateParasitics::
+# updateParasitics). The first round has run through each time (630 to
+# 330 data pins), so the repair takes one round, with the timer on one
+# thread up to the end of the stage's repair (runs/post_route.rst,
+# sections 10 and 11).
+set post_route_slew_rounds     1
 set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 
 # ===========================================================================
