@@ -190,9 +190,8 @@ set route_end_iteration    24
 # Post route
 # ===========================================================================
 
-# The extraction, the legalization and the timing after rerouting take
-# eight threads, since the stage runs alone; the repair itself runs on
-# one (post_route.tcl). The router takes as many as the detailed routing
+# The extraction, the repair and its timing take eight threads, since
+# the stage runs alone. The router takes as many as the detailed routing
 # stage, and its count stays fixed, since its result depends on it.
 set post_route_repair_threads  8
 set post_route_threads         12
@@ -207,16 +206,13 @@ set post_route_access_reruns   3
 # repair 0.1 and -22.2 ps.
 set post_route_setup_margin    30
 # Rounds of the slew repair on extracted parasitics, and the buffer that
-# it places near loads whose driver it cannot strengthen. In run 15 the
-# stage stopped on signal 11 after the repair's changes: four times with
-# the timer on eight threads, and once more with the whole repair on one
-# thread and later rounds kept off the repair's own buffers, in an
-# insert_buffer of the second round (est::EstimateParasitics::
-# updateParasitics). The first round has run through each time (630 to
-# 330 data pins), so the repair takes one round, with the timer on one
-# thread up to the end of the stage's repair (runs/post_route.rst,
-# sections 10 and 11).
-set post_route_slew_rounds     1
+# it places near loads whose driver it cannot strengthen. None for now:
+# it counts the violators and changes nothing. In run 15 its changes were
+# followed by signal 11 in the timer or the resizer in each of six
+# attempts, with the timer on eight threads and on one, with one round
+# and with three (runs/post_route.rst, sections 10 and 11), while the
+# same stage without them ran through on runs 14 and 15.
+set post_route_slew_rounds     0
 set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 
 # ===========================================================================

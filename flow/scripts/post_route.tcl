@@ -28,12 +28,7 @@ exec openroad -no_init -no_splash -exit -threads $post_route_repair_threads \
     >& [file join $build_dir logs ${repair_stage}_extract.log]
 
 open_stage $routed_stage
-# The timer and the resizer run on one thread up to the repair's end. In
-# run 15 the stage stopped four times on signal 11 in the timer's threads
-# or in the resizer after the slew repair's changes, while two probes with
-# the threshold swaps and the slew repair on one thread ran through
-# (runs/post_route.rst, section 10).
-set_thread_count 1
+set_thread_count $post_route_repair_threads
 puts "instances renamed apart from nets: [rename_cells_apart_from_nets]"
 
 read_spef -corner ss $routed_spef
@@ -146,7 +141,9 @@ est::set_parasitics_src placement
 # extraction. The timer runs on one thread there: with eight, the first
 # attempt stopped on signal 11 in the timer's levelling
 # (sta::BfsIterator::checkLevel) in the same repair.
+set_thread_count 1
 set slew [slew_repair::run $post_route_slew_rounds $post_route_slew_buffer]
+set_thread_count $post_route_repair_threads
 puts "slew repair on extracted parasitics: [dict get $slew before] data pins over before,\
  [dict get $slew after] after, [dict get $slew resized] drivers resized,\
  [dict get $slew buffered] buffers placed"
@@ -164,7 +161,6 @@ repair_timing -setup -hold -skip_buffer_removal \
     -setup_margin $post_route_setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent
 report_corners ${repair_stage}_timing
-set_thread_count $post_route_repair_threads
 
 # ===========================================================================
 # Legalization
