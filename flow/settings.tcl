@@ -216,6 +216,17 @@ set post_route_slew_rounds     0
 set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 
 # ===========================================================================
+# Eco
+# ===========================================================================
+
+# Rounds of the slew repair in the ECO stage, on the parasitics extracted
+# after the post-route rerouting. Its repair runs under glibc's malloc
+# (eco_repair.tcl), where three rounds ran through on run 15's routed
+# database (630, 330, 263 and 219 data pins over 150 ps), and each later
+# round leaves the earlier rounds' buffers and nets alone.
+set eco_slew_rounds            3
+
+# ===========================================================================
 # Legalization
 # ===========================================================================
 

@@ -3,7 +3,127 @@
 # ---------------------------------------------------------------------------
 
 # Rerouting the repaired nets changes their neighbours' loads, so the
-# repair of post_route runs once more on the parasitics of its result.
+# repair of post_route runs once more on the parasitics of its result,
+# with the slew repair on the extracted wires. The repair runs in a session
+# of its own under glibc's malloc (eco_repair.tcl), and the router here,
+# under the jemalloc that the flow gives every stage.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] names.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] routed_reports.tcl]
+
 set repair_stage eco
 set routed_stage post_route
-source [file join [file dirname [info script]] post_route.tcl]
+
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+set counts [file join $build_dir ${repair_stage}_repaired.txt]
+file delete -force $counts [file join $build_dir ${repair_stage}_repaired.odb]
+set repair_log [file join $build_dir logs ${repair_stage}_repair.log]
+if {[catch {
+    exec env -u LD_PRELOAD openroad -no_init -no_splash -exit \
+        -threads $post_route_repair_threads \
+        [file join [file dirname [info script]] eco_repair.tcl] >& $repair_log
+} message]} {
+    error "ECO repair failed (see $repair_log): $message"
+}
+set channel [open $counts]
+set text [read $channel]
+close $channel
+if {![regexp {^unwired ([0-9]+)\s*$} $text -> unwired]} {
+    error "ECO repair count not understood in $counts: $text"
+}
+puts "ECO repair: nets unwired $unwired (log in $repair_log)"
+
+open_stage ${repair_stage}_repaired
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
+                   -clock  $clock_bottom_layer-$clock_top_layer
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+set_thread_count $post_route_threads
+
+# The router can stop on a pin without an access point on a net that the
+# repair did not touch. That net's wires are taken off too, and the router
+# runs again. Its snapshot writes each iteration's wires to the database,
+# so a new run goes on from the last iteration that ended instead of from
+# the repair's wires: run 13's first stop came in the third iteration, and
+# its second run began again with 51,878 violations.
+set snapshots [file join $build_dir ${repair_stage}_snapshots]
+file delete -force $snapshots
+file mkdir $snapshots
+detailed_route_debug -snapshot_dir $snapshots
+set_debug_level DRT snapshot 1
+for {set run 0} {$unwired > 0} {incr run} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc [file join $reports ${repair_stage}_drc.rpt] \
+            -droute_end_iter $post_route_end_iteration \
+            -save_guide_updates \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $run >= $post_route_access_reruns} {
+        error "detailed routing failed: $message"
+    }
+    foreach {line pin} $pins {
+        set term [$block findITerm $pin]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "pin $pin without access point belongs to no net"
+        }
+        set wire [[$term getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "unwired for pin access: [[$term getNet] getName] at $pin"
+    }
+}
+set_debug_level DRT snapshot 0
+file delete -force $snapshots
+if {$unwired > 0} {
+    puts "router violations: [drt::detailed_route_num_drvs]"
+} else {
+    puts "router violations: none, nothing was rerouted"
+}
+
+save_stage $repair_stage
+
+# ===========================================================================
+# Timing on the rerouted block
+# ===========================================================================
+
+# Extraction drops the router's patches, so it follows the saved database.
+set rerouted_spef [file join $build_dir $repair_stage.spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $rerouted_spef
+read_spef -corner ss $rerouted_spef
+read_spef -corner ff $rerouted_spef
+
+report_corners $repair_stage
+report_electrical $repair_stage
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -format end -digits 1 -scenes ss > [file join $reports ${repair_stage}_setup_ends.txt]
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 -scenes ff \
+    > [file join $reports ${repair_stage}_hold_ends.txt]
+
+# Worst paths with the clock network in full, whose last lines give the
+# clock reconvergence pessimism that the timer removed
+report_checks -path_delay max -format full_clock_expanded -digits 1 -scenes ss \
+    > [file join $reports ${repair_stage}_setup_path.txt]
+report_checks -path_delay min -format full_clock_expanded -digits 1 -scenes ss \
+    > [file join $reports ${repair_stage}_hold_path_ss.txt]
+report_checks -path_delay min -format full_clock_expanded -digits 1 -scenes ff \
+    > [file join $reports ${repair_stage}_hold_path_ff.txt]
