@@ -751,3 +751,102 @@ On the estimate, setup keeps its 30 ps margin and hold is met at both
 corners. The new rule unwired 1,104 nets, against 4,854 for run 14's
 comparable repair. Its rerouting had begun and had not ended when this
 record was written; the routed and extracted result is not recorded.
+
+11. The signal 11 stops follow jemalloc; the slew repair moves to the ECO stage (commits ``14ced66`` to ``65a292d``)
+==================================================================================================================
+
+Two more attempts
+-----------------
+
+Both ran ``make post_route`` on run 15's routed database, with the stage
+under jemalloc as the flow runs every stage, and began as in section 10
+(setup -10.9 ps on the estimate after 1,562 threshold swaps, 630 data
+pins over 150 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Attempt
+     - Flow
+     - Outcome
+   * - 6
+     - ``14ced66``, the timer on one thread from the start of the repair
+       to its end, three rounds, later rounds kept off the buffers and
+       nets that earlier rounds made
+     - round 1 took 630 pins to 330; signal 11 inside an
+       ``insert_buffer`` of round 2
+       (``est::EstimateParasitics::updateParasitics``, from
+       ``IncrementalParasiticsGuard``)
+   * - 7
+     - ``5009f1a``, as attempt 6 with one round
+     - signal 11 in the timer while it read the slews after round 1
+       (``sta::Search::requiredInvalid``, from
+       ``GraphDelayCalc::findDriverEdgeDelays`` in ``reportSlewChecks``)
+
+Attempts 6 and 7 ran the same steps on one thread up to the point where
+attempt 7 stopped, and attempt 6 passed that point. A stop that moves
+between runs of identical single-threaded steps is a use of freed memory,
+not a race between threads.
+
+The probe
+---------
+
+The two probes of section 10 that ran through had started OpenROAD
+directly, without the flow's ``LD_PRELOAD`` of jemalloc. A third probe ran
+the stage's own script under glibc's malloc up to the end of its repair,
+with attempt 3's layout (threshold swaps and resizer repairs on eight
+threads, the slew repair on one) and three rounds kept off their own
+buffers:
+
+::
+
+   slack probe_j_vt_swap func ss setup -10.9 tns -60.4 hold -17.5
+   slew repair round 0: 630 data pins over their limit
+   slew repair round 1: 330 data pins over their limit
+   slew repair round 2: 263 data pins over their limit
+   slew repair round 3: 219 data pins over their limit
+   slew repair on extracted parasitics: 630 data pins over before, 219 after, 414 drivers resized, 35 buffers placed
+   slack probe_j_slew func ss setup -0.7 tns -0.7 hold -17.5
+   [INFO RSZ-0038] Inserted 257 buffers in 383 nets.
+   slack probe_j_design func ss setup 4.8 tns 0.0 hold -17.5
+   [INFO RSZ-0032] Inserted 145 hold buffers.
+   slack probe_j_timing func ss setup 30.1 tns 0.0 hold 15.4
+   slack probe_j_timing func ff setup 364.3 tns 0.0 hold 10.0
+   probe: through
+
+Every run of the slew repair's changes under jemalloc stopped (six of
+six), and every run under glibc ran through (three of three). The
+defect is not found: a freed object that the timer or the estimator
+still reads after ``replace_cell`` or ``insert_buffer`` would fit both,
+since glibc's malloc tends to leave freed memory as it was, where
+jemalloc hands it out again at once. The glibc runs may therefore read
+stale values without stopping; their figures are estimates in any case,
+and the stage's extraction after rerouting is what counts.
+
+Change
+------
+
+- The post-route stage runs as attempt 5 of section 10 (commit
+  ``d882c25``): no slew rounds, eight threads.
+- The slew repair moves to the ECO stage, whose repair now runs in an
+  OpenROAD session of its own under glibc's malloc
+  (``flow/scripts/eco_repair.tcl``, started by ``eco.tcl`` with
+  ``LD_PRELOAD`` taken out). It extracts the post-route database, takes
+  three rounds of the slew repair (``eco_slew_rounds``, section Eco of
+  the settings), repairs as the post-route stage does, legalizes, unwires
+  the changed nets, routes them globally and saves the database with
+  their routes and the count of unwired nets. ``eco.tcl`` then opens
+  that database under jemalloc and runs the router, the extraction and
+  the reports as before. The router's session no longer holds the
+  timer and the resizer's state: the post-route stage's single session
+  reached 47.9 GB of resident memory in the router's iteration 0 of
+  run 15 (1.6 GB in swap), against the 43.1 GB of the detailed routing
+  stage, which opens its database fresh.
+- A slew round leaves the buffers and nets that an earlier round made
+  alone (``slew_repair.tcl``).
+
+The post-route stage keeps its single session under jemalloc until the
+ECO stage's split has run on sch_plane; the two stages then differ in
+where their repair runs, and ``post_route.tcl`` still holds the steps
+that ``eco_repair.tcl`` repeats.
