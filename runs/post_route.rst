@@ -840,7 +840,7 @@ Change
   that database under jemalloc and runs the router, the extraction and
   the reports as before. The router's session no longer holds the
   timer and the resizer's state: the post-route stage's single session
-  reached 47.9 GB of resident memory in the router's iteration 0 of
+  reached 46.7 GB of resident memory (sampled) in the router's iteration 0 of
   run 15 (1.6 GB in swap), against the 43.1 GB of the detailed routing
   stage, which opens its database fresh.
 - A slew round leaves the buffers and nets that an earlier round made
