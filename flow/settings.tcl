@@ -225,6 +225,11 @@ set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 # database (630, 330, 263 and 219 data pins over 150 ps), and each later
 # round leaves the earlier rounds' buffers and nets alone.
 set eco_slew_rounds            3
+# Reruns of the ECO stage's router after a pin without an access point
+# (DRT-1231). Run 15's post-route stage stopped there twice, on scan
+# enable pins of flops that it had kept in place, and each rerun costs
+# the router's pin access and most of an iteration.
+set eco_access_reruns          6
 
 # ===========================================================================
 # Legalization

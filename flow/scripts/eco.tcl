@@ -75,7 +75,7 @@ for {set run 0} {$unwired > 0} {incr run} {
     set output [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {![llength $pins] || $run >= $post_route_access_reruns} {
+    if {![llength $pins] || $run >= $eco_access_reruns} {
         error "detailed routing failed: $message"
     }
     foreach {line pin} $pins {
