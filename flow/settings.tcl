@@ -198,21 +198,23 @@ set post_route_threads         12
 # Iterations from 0 to 2 only route the nets without wires, and the later
 # ones work on the violations, those left by the first routing included.
 set post_route_end_iteration   24
-# Reruns of the router after a pin without an access point (DRT-1231)
-set post_route_access_reruns   3
+# Reruns of the router after a pin without an access point (DRT-1231).
+# Run 15's post-route stage, with its router in the repair's session,
+# stopped there three times, and each rerun costs the router's pin access
+# and most of an iteration.
+set post_route_access_reruns   6
 # Setup margin of the post-route repair, which times the nets that it
 # makes on an estimate. After run 14's post-route repair, setup on the
 # estimate was 0.0 ps and -46.4 ps on the rerouted wires; after its ECO
 # repair 0.1 and -22.2 ps.
 set post_route_setup_margin    30
 # Rounds of the slew repair on extracted parasitics, and the buffer that
-# it places near loads whose driver it cannot strengthen. None for now:
-# it counts the violators and changes nothing. In run 15 its changes were
-# followed by signal 11 in the timer or the resizer in each of six
-# attempts, with the timer on eight threads and on one, with one round
-# and with three (runs/post_route.rst, sections 10 and 11), while the
-# same stage without them ran through on runs 14 and 15.
-set post_route_slew_rounds     0
+# it places near loads whose driver it cannot strengthen. The repair runs
+# under glibc's malloc (repair_routed.tcl), where three rounds ran through
+# on run 15's routed database (630, 330, 263 and 219 data pins over
+# 150 ps), and each later round leaves the earlier rounds' buffers and
+# nets alone.
+set post_route_slew_rounds     3
 set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 
 # ===========================================================================
@@ -220,16 +222,8 @@ set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 # ===========================================================================
 
 # Rounds of the slew repair in the ECO stage, on the parasitics extracted
-# after the post-route rerouting. Its repair runs under glibc's malloc
-# (eco_repair.tcl), where three rounds ran through on run 15's routed
-# database (630, 330, 263 and 219 data pins over 150 ps), and each later
-# round leaves the earlier rounds' buffers and nets alone.
+# after the post-route rerouting
 set eco_slew_rounds            3
-# Reruns of the ECO stage's router after a pin without an access point
-# (DRT-1231). Run 15's post-route stage stopped there twice, on scan
-# enable pins of flops that it had kept in place, and each rerun costs
-# the router's pin access and most of an iteration.
-set eco_access_reruns          6
 
 # ===========================================================================
 # Legalization

@@ -1,15 +1,16 @@
 # ---------------------------------------------------------------------------
-# eco_repair.tcl  Repair of the ECO stage on extracted parasitics
+# repair_routed.tcl  Repair of a routed database on extracted parasitics
 # ---------------------------------------------------------------------------
 
-# Run by eco.tcl in a session of its own, under glibc's malloc: in run 15
-# every post-route repair whose slew repair changed cells stopped on
-# signal 11 under jemalloc (six attempts, in the timer and the resizer),
-# and the same repair under glibc ran through three times
-# (runs/post_route.rst, section 11). The router, which needs jemalloc's
-# memory, runs in eco.tcl on the database that this session writes.
-# The steps are those of post_route.tcl up to its routing, with the slew
-# repair's rounds of the Eco section.
+# Run by post_route.tcl, for the post-route and the ECO stage, in a session
+# of its own under glibc's malloc: in run 15 every post-route repair whose
+# slew repair changed cells stopped on signal 11 under jemalloc (six
+# attempts, in the timer and the resizer), and the same repair under
+# glibc ran through three times (runs/post_route.rst, section 11). It
+# extracts the routed database, repairs, legalizes, unwires the nets that
+# the repair changed, routes them globally, and saves the database with
+# those routes and the count of unwired nets for the router's session.
+# The stage comes from REPAIR_STAGE and ROUTED_STAGE.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] names.tcl]
@@ -17,8 +18,9 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] slew_repair.tcl]
 source [file join [file dirname [info script]] routed_reports.tcl]
 
-set repair_stage eco
-set routed_stage post_route
+set repair_stage $::env(REPAIR_STAGE)
+set routed_stage $::env(ROUTED_STAGE)
+set slew_rounds  [set ${repair_stage}_slew_rounds]
 
 set reports [file join $build_dir reports]
 file mkdir $reports
@@ -115,7 +117,7 @@ est::set_parasitics_src placement
 # extraction. The timer runs on one thread there, as in the three runs of
 # this repair under glibc that ran through.
 set_thread_count 1
-set slew [slew_repair::run $eco_slew_rounds $post_route_slew_buffer]
+set slew [slew_repair::run $slew_rounds $post_route_slew_buffer]
 set_thread_count $post_route_repair_threads
 puts "slew repair on extracted parasitics: [dict get $slew before] data pins over before,\
  [dict get $slew after] after, [dict get $slew resized] drivers resized,\
