@@ -824,29 +824,68 @@ jemalloc hands it out again at once. The glibc runs may therefore read
 stale values without stopping; their figures are estimates in any case,
 and the stage's extraction after rerouting is what counts.
 
+Attempt 8: the router's stops on pins without access points
+-------------------------------------------------------------
+
+The stage of commit ``d882c25`` (attempt 5's form: no slew rounds, eight
+threads, one session under jemalloc) repaired as attempt 5 had, to the
+same lines (4,314 cells changed, 1,552 swapped in place, 1,104 nets
+unwired). Its router then stopped three times on DRT-1231:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Router run
+     - Stop
+     - Pin
+   * - 1
+     - iteration 0, at about 35%
+     - ``g_input[4].u_reader.gen_buffer[0].word[24]$_DFF_P_/SE``, the
+       pin of run 13's first stop
+   * - 2
+     - iteration 0, at about 75%
+     - ``g_input[8].u_writer.beat_index[0]$_SDFFE_PP0P_/SE``
+   * - 3
+     - iteration 2, at about 85%
+     - ``u_weight_quant.g_column[9].column_grade[0]$_DFF_P_/D`` and
+       ``g_input[14].u_reader.gen_buffer[0].word[79]$_DFF_P_/SI``
+
+Each rerun repeated pin access (4.7 minutes) and began again from
+iteration 0, and the count that each new run started from was the one
+that the run before had reached: router run 3 ended iteration 0 with
+66,412 violations and iteration 1 with 40,601, against 35,131 after
+iteration 0 for run 14's 4,854 nets. Pin access itself reported no pin
+without an access point (``#stdCellPinNoAp = 0`` of 674,054) each time.
+The session's resident memory peaked at 46.4 GB by a sample every 30
+seconds (the router's own count 47.8 GB), with up to 3.6 GB in swap.
+The run was stopped in router run 4, since the stage's limit of three
+reruns left it one more stop from failing, and the work of three
+iterations was to be done again.
+
 Change
 ------
 
-- The post-route stage runs as attempt 5 of section 10 (commit
-  ``d882c25``): no slew rounds, eight threads.
-- The slew repair moves to the ECO stage, whose repair now runs in an
-  OpenROAD session of its own under glibc's malloc
-  (``flow/scripts/eco_repair.tcl``, started by ``eco.tcl`` with
-  ``LD_PRELOAD`` taken out). It extracts the post-route database, takes
-  three rounds of the slew repair (``eco_slew_rounds``, section Eco of
-  the settings), repairs as the post-route stage does, legalizes, unwires
-  the changed nets, routes them globally and saves the database with
-  their routes and the count of unwired nets. ``eco.tcl`` then opens
-  that database under jemalloc and runs the router, the extraction and
-  the reports as before. The router's session no longer holds the
-  timer and the resizer's state: the post-route stage's single session
-  reached 46.7 GB of resident memory (sampled) in the router's iteration 0 of
-  run 15 (1.6 GB in swap), against the 43.1 GB of the detailed routing
-  stage, which opens its database fresh.
+- Both routed-repair stages now run their repair in an OpenROAD session
+  of their own under glibc's malloc (``flow/scripts/repair_routed.tcl``,
+  started by ``post_route.tcl`` with ``LD_PRELOAD`` taken out; the ECO
+  stage sources ``post_route.tcl`` as before). It extracts the routed
+  database, takes three rounds of the slew repair
+  (``post_route_slew_rounds``, ``eco_slew_rounds``), repairs as before,
+  legalizes, unwires the changed nets, routes them globally and saves the
+  database with their routes and the count of unwired nets.
+  ``post_route.tcl`` then opens that database under jemalloc and runs
+  the router, the extraction and the reports as before, so the router's
+  session no longer holds the timer's and the resizer's state. A probe
+  on the flow's ``gcd`` example showed the router, in a fresh session,
+  routing every net that a saved incremental global routing had left
+  without wires, with no violation.
+- The router may run six times after DRT-1231
+  (``post_route_access_reruns``).
 - A slew round leaves the buffers and nets that an earlier round made
   alone (``slew_repair.tcl``).
 
-The post-route stage keeps its single session under jemalloc until the
-ECO stage's split has run on sch_plane; the two stages then differ in
-where their repair runs, and ``post_route.tcl`` still holds the steps
-that ``eco_repair.tcl`` repeats.
+Why the router finds no access point on pins whose nets it had routed
+from scratch, and why a rerun keeps the previous run's violation count,
+is not found; the first stop fell on the same scan enable pin in runs 13
+and 15.
