@@ -299,6 +299,26 @@ counted before detailed routing.
      - 0 router violations
      - not taken
      - 75 detailed routing at 12 threads under jemalloc (pin access 4, peak 43.1 GB, no swap); 178 from synthesis
+   * - 15
+     - post-route repair on its own estimate (flow d882c25, no slew rounds)
+     - 16
+     - +30.1
+     - 0
+     - +15.4 (FF +10.0)
+     - not run
+     - not counted
+     - not taken
+     - about 20 at 8 threads (extraction, swaps, repairs, legalization); 1,104 nets unwired
+   * - 15
+     - rerouting of that repair, stopped
+     - 16
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - 40,601 router violations after iteration 1 of the third router run, three DRT-1231 stops
+     - not taken
+     - 108 of rerouting at 12 threads when stopped (runs/post_route.rst, section 11)
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
