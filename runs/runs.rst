@@ -318,7 +318,7 @@ counted before detailed routing.
      - not run
      - 40,601 router violations after iteration 1 of the third router run, three DRT-1231 stops
      - not taken
-     - 108 of rerouting at 12 threads when stopped (runs/post_route.rst, section 11)
+     - about 90 of rerouting at 12 threads when stopped (runs/post_route.rst, section 11)
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
