@@ -56,6 +56,22 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
 
 set_thread_count $post_route_threads
 
+# When the router runs, the nets of the pins on which it stopped before
+# (settings) are routed from the start. The database writes "[" and "]"
+# in instance names with a backslash.
+foreach pin [expr {$unwired > 0 ? $post_route_unwire_pins : {}}] {
+    set term [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "pin $pin of post_route_unwire_pins not found on a net"
+    }
+    set wire [[$term getNet] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+        puts "unwired before routing: [[$term getNet] getName] at $pin"
+    }
+}
+
 # The router can stop on a pin without an access point on a net that the
 # repair did not touch. That net's wires are taken off too, and the router
 # runs again. Its snapshot writes each iteration's wires to the database,
