@@ -206,13 +206,10 @@ set post_route_access_reruns   6
 # Pins on which the router of run 15's post-route stage stopped with
 # DRT-1231, in the same order in two runs (the first also in run 13's):
 # their nets lose their wires before the router starts, so that it routes
-# them from the start instead of stopping and beginning again.
-set post_route_unwire_pins {
-    g_input[4].u_reader.gen_buffer[0].word[24]$_DFF_P_/SE
-    g_input[8].u_writer.beat_index[0]$_SDFFE_PP0P_/SE
-    u_weight_quant.g_column[9].column_grade[0]$_DFF_P_/D
-    g_input[14].u_reader.gen_buffer[0].word[79]$_DFF_P_/SI
-}
+# them from the start instead of stopping and beginning again. The list
+# stays on one line, since a stage's stamp reads only lines that begin
+# with "set".
+set post_route_unwire_pins {g_input[4].u_reader.gen_buffer[0].word[24]$_DFF_P_/SE g_input[8].u_writer.beat_index[0]$_SDFFE_PP0P_/SE u_weight_quant.g_column[9].column_grade[0]$_DFF_P_/D g_input[14].u_reader.gen_buffer[0].word[79]$_DFF_P_/SI}
 # Setup margin of the post-route repair, which times the nets that it
 # makes on an estimate. After run 14's post-route repair, setup on the
 # estimate was 0.0 ps and -46.4 ps on the rerouted wires; after its ECO
