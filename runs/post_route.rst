@@ -889,3 +889,100 @@ Why the router finds no access point on pins whose nets it had routed
 from scratch, and why a rerun keeps the previous run's violation count,
 is not found; the first stop fell on the same scan enable pin in runs 13
 and 15.
+
+12. Run 15's post-route stage split in two sessions (commits ``1fea321`` and ``1006bdc``)
+============================================================================================
+
+The repair
+----------
+
+``make post_route`` with the flow of commit ``1fea321`` ran its repair
+session under glibc's malloc on run 15's routed database, with three slew
+rounds, and it ran through (about 25 minutes with the extraction):
+
+::
+
+   slack post_route_vt_swap func ss setup -10.9 tns -60.4 hold -17.5
+   slew repair on extracted parasitics: 630 data pins over before, 219 after, 414 drivers resized, 35 buffers placed
+   slack post_route_slew func ss setup -0.7 tns -0.7 hold -17.5
+   [INFO RSZ-0038] Inserted 257 buffers in 383 nets.
+   slack post_route_design func ss setup 4.8 tns 0.0 hold -17.5
+   [INFO RSZ-0032] Inserted 145 hold buffers.
+   slack post_route_timing func ss setup 30.1 tns 0.0 hold 15.4
+   slack post_route_timing func ff setup 364.3 tns 0.0 hold 10.0
+   cells changed by the repair: 4098, of them swapped in place: 1520, new, moved or relaid: 1224, nets unwired: 1217
+
+The slew rounds took the estimate-based ``repair_design`` from 467 slew
+violations (section 10) to 395, and the stage from 392 to 257 buffers.
+
+The router in its own session stopped on DRT-1231 on the first two pins of
+attempt 8, in the same order; the run was stopped after that, and commit
+``1006bdc`` lists the four pins of attempt 8 in the settings
+(``post_route_unwire_pins``), whose nets now lose their wires before the
+router starts.
+
+The router on the saved repair (probe)
+--------------------------------------
+
+Since the repair session had saved its database (``post_route_repaired``),
+the router's session of commit ``1006bdc`` was run on it as a probe,
+under the stage name ``probe_pr`` so that no stage database was written.
+It unwired the four nets, 1,221 in all, and routed them at 12 threads
+under jemalloc with no stop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Router
+     - Figures
+   * - violations by iteration
+     - 30,857, 3,593, 2,499, 285, 55, 22, 14, 13, 13, 0 (iterations 0 to 9)
+   * - time
+     - 45.5 minutes with pin access (iteration 0: 16.5 minutes)
+   * - memory
+     - peak 44.0 GB by the router's count, 42.6 GB resident by a sample
+       every 20 seconds, no swap (the single session of attempt 8: 47.8
+       and 46.4 GB, up to 3.6 GB in swap)
+
+Extracted after the rerouting, on the stage's own timer (func, SS and FF,
+end-of-life grade):
+
+::
+
+   slack probe_pr func ss setup 5.0 tns 0.0 hold -12.3
+   slack probe_pr func ff setup 375.8 tns 0.0 hold -30.6
+   electrical probe_pr ss slew_data 170 slew_clock 0 capacitance 0 fanout 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - At SS unless named
+     - Run 15, routed, before repair
+     - Run 15, probe after repair and rerouting
+     - Run 14, after its post-route stage
+   * - Setup WNS / TNS
+     - -97.5 ps / -24.8 ns
+     - +5.0 ps / 0
+     - -46.4 ps / -3.0 ns
+   * - Hold at SS / FF
+     - -17.5 / -37.9 ps
+     - -12.3 / -30.6 ps
+     - +11.8 / +3.7 ps
+   * - Data pins over 150 ps
+     - 647
+     - 170, worst 237.5 ps
+     - 128, worst 382.1 ps
+
+Setup is met at SS on the extracted wires for the first time after
+routing, with no margin to spare: the 30 ps margin of the estimate came
+down to 5.0 ps. Hold misses at five endpoints, four of them in the
+``column_grade`` registers of weight quantiser column 2 (-30.6 ps at FF on
+``column_grade[36]``'s scan input) and one at 0.0 ps, which is the ECO
+stage's work. More data pins exceed 150 ps than after run 14's stage, but
+the worst is 237.5 ps against 382.1 ps.
+
+These figures are a probe's, on the stage's own saved repair, not a stage
+run: the stage's database of this flow has not been written, and the ECO
+stage, finish and sign-off have not run on it.
