@@ -47,7 +47,7 @@ section 25).
 | Clock latency, free and gated registers, SS | balanced | 433 and 427 ps mean | run 8, runs/route.rst |
 | Setup and hold at global routing, `func` | not negative | setup -12.6 ps (TNS -155 ps) at SS, hold +26.0 ps at SS and +9.9 ps at FF | runs 8 and 9, runs/route.rst |
 | Scan shift through 16 chains in tree order, four-state reset check | pass | pass on the final netlist, 31,557 flops (reset check with two waived flops) | run 9, `make gate_checks` |
-| Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints; run 14 before repair -97.9 ps, TNS -17.6 ns; after the post-route repair and rerouting -46.4 ps, TNS -3.0 ns (ECO stage not yet run) | run 9, sign-off; run 14, post-route stage |
+| Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints; run 14 after its post-route and ECO stages -22.2 ps, TNS -1.0 ns; run 15 after the post-route repair and rerouting +5.0 ps (a probe, section 12 of runs/post_route.rst) | run 9, sign-off; runs 14 and 15, post-route stage |
 | Clock skew at port registers, clock transition at TT | 62.5 ps, 60 ps | 82.7 ps at SS (one register), 157.8 ps on 115 clock pins | run 9, sign-off |
 | Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`); run 14 after the post-route repair, `func` +11.8 ps at SS and +3.7 ps at FF (`shift` not yet measured) | run 9, sign-off; run 14, post-route stage |
 | Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps; run 14 after the post-route repair, 128 pins over at SS, worst 382.1 ps (a clock gate's scan enable) | run 9, sign-off; run 14, post-route stage |
@@ -61,99 +61,69 @@ section 25).
 
 ## Status
 
-The block is not signed off. It is specified, modelled and tested at full
-size, and run 9 took the 16-engine netlist of the frozen RTL from synthesis
-to a routed, filled and streamed layout on the 392 x 245 um outline, and
-through the sign-off command in full, which gave `SIGNOFF FAIL` with 22
-checks passed (runs/route.rst, sections 15 and 16).
-Placement, the tree, both hold repairs and global routing gave run 8's
-figures again, with no overflow and setup 12.6 ps short at SS on routed
-estimates. The detailed router was stopped after iteration 5 with 3,107
-violations, half of them on M2 over the matcher, so sign-off's LVS finds
-156 shorts and its DRC fails. No repair ran after routing, and the
-extracted block misses setup at SS by 135.4 ps and the 150 ps transition
-on 1,408 pins. Every miss stands in `signoff/pending` with its figure. The
-power grid stage now draws the M8 straps so that no stack shorts them, and
-sign-off's grid check passes.
+The block is not signed off. The last full sign-off run is run 9's
+(commit `7799907`, `SIGNOFF FAIL` with 22 checks passed; routing, drc,
+lvs, slack, clocks and electrical failed, runs/route.rst, section 16), and
+`signoff/pending` still gives its figures for every check that no later
+sign-off run has judged. The flow has since been reworked at each cause
+that run showed; run 15 (synthesis to detailed routing with commit
+`ab7c012`, runs/route.rst, section 25) is the current build.
 
-Run 10 (flow of commit `0dc1adc`, runs/route.rst, section 20) placed the
-block again at a density of 0.55 with the routing capacity of global
-routing in the placer's congestion pass, built the scan enable as a tree,
-moved the `hclk` segment inside its chain (shift hold +22.7 ps at SS and
-+6.7 ps at FF after the shift repair), cloned long clock leaves and
-redrew the clock guides above the leaves on M6 and M7. Global routing
-held back the kit's capacity with no overflow, and detailed routing
-converged to no violation in iteration 8, in 78 minutes. On parasitics
-extracted from its wires, before any post-route repair, setup misses by
-350.8 ps at SS on 1,756 endpoints, hold by 23.7 ps at FF, 953 pins exceed
-150 ps, and 2,539 clock nets above the leaves still carry stray wire
-(3,122 um, against run 9's 5,192). Runs 11 and 12 rebuilt run 10's flow
-on new machines and repeated it up to global routing (runs/route.rst,
-sections 21 and 22). The post-route repair stage (`post_route`,
-runs/post_route.rst) and sign-off have not yet run to their end on any
-run since run 9, so the sign-off figures above are still run 9's.
+Closed since run 9:
 
-Run 13 (flow of commit `06f1b2b`, runs/route.rst, section 23) routed the
-block with the balance chains in front of the free registers abutted in
-one row: detailed routing converged to no violation in 2 hours 17
-minutes under jemalloc, which every OpenROAD stage now loads. Extracted,
-before repair, setup misses by 248.7 ps at SS, hold by 32.7 ps at FF,
-922 pins exceed 150 ps, and 2,301 clock nets above the leaves carry
-stray wire (2,967 um), none of them inside a balance chain: they are
-short nets of a few um that the router joins on M2 to M4. The gap of
-about 340 ps between the global-route estimate and extraction, open
-since run 10, is traced: the fitted resistance of M2 to M4 was given by
-a call that also set their capacitance to zero, so the repair at global
-routing saw no wire load on the layers that hold most of the wire. The
-flow now keeps the kit's capacitance and stops if a layer's estimate
-changes. Global routing of run 13's placement with the fix estimates
-setup at -166.5 ps before its repair, against +100.8 ps before, and its
-repair then reaches -0.7 ps; that database has not been routed. Run 13's
-post-route stage was stopped in its rerouting, after the router had
-twice stopped on a scan-enable pin without an access point.
+- Routing convergence: the matcher was relieved at placement (run 10,
+  density 0.55 with the router's capacity in the placer), and the router
+  now ends with no violation. Run 15 took 178 minutes from synthesis to
+  the routed database, 75 of them detailed routing with pin access at 12
+  threads (peak 43.1 GB, no swap). On run 14's routed database before
+  repair, sign-off's layout groups (`--only`, not a sign-off) found LVS
+  clean and passed placement, grid and macros.
+- The global-route estimate: it had lost the capacitance of M2 to M4
+  (runs/route.rst, section 23); with that fixed, setup on the routed
+  wires before repair went from -248.7 ps (run 13) to -97.5 ps at SS (run
+  15, TNS -24.8 ns).
+- A post-route stage and an ECO stage that repair on the extracted
+  parasitics and reroute only the nets they change (runs/post_route.rst).
+  On run 14 they took setup to -46.4 ps and then -22.2 ps at SS with hold
+  met at SS and FF, and data pins over 150 ps from 701 to 126.
 
-Run 14 (runs/route.rst, section 24) routed that corrected database: the
-router converged to no violation in 2 hours 7 minutes at 12 threads
-(peak 43.0 GB). Extracted, before repair, setup misses by 97.9 ps at SS
-(TNS -17.6 ns, against run 13's -248.7 ps and -105.4 ns), hold by 26.9 ps
-at FF, and 701 pins exceed 150 ps. The post-route stage now swaps
-threshold flavours first, which keeps every wire since the flavours
-share one layout: 399 swaps took setup at SS to 0.0 ps with no negative
-slack left. Its slew repair then stopped on RSZ-0074: the global router
-keeps no route for a net routed in detail, and the resizer built its
-buffer trees from those routes. The stage now builds them from Steiner
-trees, and leaves buffer removal out of the timing repair (GRT-0703 on
-the same cause); with that (commit `ec903a0`, runs/post_route.rst,
-section 8) the repair inserted 417 slew and 149 hold buffers and the
-rerouting ended with no violation. Extracted, setup misses by 46.4 ps at
-SS (TNS -3.0 ns, on the matcher's price and row registers), hold is met
-(+11.8 ps at SS, +3.7 ps at FF), and 128 pins exceed 150 ps. The ECO
-stage runs the same repair on those parasitics: it swapped 110 cells and
-added 36 slew and 19 hold buffers, with 710 nets to reroute, and after
-its rerouting (no violation) setup misses by 22.2 ps at SS (TNS -1.0
-ns), hold is met (+12.1 ps at SS, +8.1 ps at FF), and 126 pins still
-exceed 150 ps. Run 14's final database and a sign-off run of it are not
-yet recorded, so signoff/pending still gives run 9's figures. Run 15 (runs/route.rst, section 25) rebuilt run 14's flow from synthesis
-on a new machine with commit `ab7c012`: 178 minutes from synthesis to a
-routed database with no router violation (iteration 8, peak 43.1 GB, no
-swap). Extracted, before repair, setup misses by 97.5 ps at SS (TNS
--24.8 ns), hold by 37.9 ps at FF, and 647 data pins exceed 150 ps. A new
-slew repair that reads its violators from the extracted wires halved
-them in one round (630 to 330 pins, mostly by stronger drivers), but
-each attempt that used its changes ended on a segmentation fault in the
-timer or the resizer afterwards (runs/post_route.rst, section 10), so
-the flow holds it at no rounds. The post-route stage of commit
-`680bc13` (30 ps setup margin, only nets whose pins changed rerouted)
-repaired run 15 to +30.1 ps of setup and +15.4 / +10.0 ps of hold at SS
-and FF on its estimate, with 1,104 nets to reroute; its rerouting was
-running when this was written, so no extracted figure of it, and no
-final database or sign-off run of runs 14 or 15, is recorded.
-Sign-off's layout groups on the routed database before repair
-(`--only`, not a sign-off) found LVS clean, with every pin and port on
-its net and no short, and passed placement, grid and macros.
-`make handoff` builds the chip's views from run 9's final database, and
-its clock-layer and transition checks fail on it (*sch_plane clock tree
-and routing*, section 18, and the *sch_plane integration notes*).
+Worked on in the flow of this README's commit (runs/post_route.rst,
+section 11): the stages' repair runs in an OpenROAD session of its own
+under glibc's malloc, since the slew repair's changes stopped on signal 11
+under jemalloc in six attempts of six and ran through under glibc in
+three of three. On run 15's routed database, three rounds of that slew
+repair on the extracted wires took the data pins over 150 ps from 630 to
+219, and the whole repair ended at setup +30.1 ps and hold +15.4 ps (SS)
+and +10.0 ps (FF) on its estimate, with 1,217 nets to reroute. The
+router of that stage stopped on DRT-1231 (a pin without an access point)
+on the same four flop pins in the same order in two runs, each stop
+costing 15 to 20 minutes; their nets are now rerouted from the start.
+With those nets unwired up front, a probe of the router's session on the
+stage's saved repair routed 1,221 nets to no violation in 45.5 minutes
+(peak 44.0 GB, no swap), and the extracted block then met setup at SS
+(+5.0 ps, no negative slack), missed hold at five endpoints (-12.3 ps at
+SS, -30.6 ps at FF, in weight quantiser column 2) and had 170 data pins
+over 150 ps, worst 237.5 ps (runs/post_route.rst, section 12). That is a
+probe's result, not the stage's database.
+
+Open, each with its figure in `signoff/pending` or in the records:
+
+- Run 15's post-route stage to its end in the flow's own run, its ECO
+  stage, final database, GDS and a full sign-off run; the figures in the
+  table below after routing are therefore still those of runs 9 and 14.
+- Transitions: 126 data pins over 150 ps after run 14's ECO stage;
+  whether the new slew repair clears the rest is not yet measured on
+  rerouted wires.
+- Clock tree: insertion delay (430 to 437 ps mean at SS in run 15), with
+  14,982 hold buffers at the tree, and the clock pessimism on the worst
+  paths, are not yet reworked; 2,301 of 5,234 clock nets above the leaves
+  leave M6 and M7 (run 13, best of three attempts); skew at port
+  registers and clock slews at TT are run 9's.
+- Run time: a full `make signoff` is still well over six hours (detailed
+  routing twice or three times and about three hours of sign-off); CI
+  took 19 minutes at its last run.
+- Hand-off: `make handoff` has run only on run 9's final database.
+
 `BID_ENGINES` is 16, although 8 engines give the smaller
 count, because two auction rounds deliver 93.25% of a 90% uniform load in
 the bench (runs/synthesis.rst). The netlist holds about three times the
@@ -183,7 +153,10 @@ OpenROAD-flow-scripts (`FLOW_HOME`, ASAP7 platform), Yosys with
 `read_slang`, Verilator and Python 3. OpenROAD is run with jemalloc
 (Debian's `libjemalloc2`, which `.ci/run` installs when it is missing) in
 place of glibc's malloc, under which the router's pin access and global
-placement took less time with the same results.
+placement took less time with the same results. The scan stitch stage
+and the repair sessions of the post-route and ECO stages run under
+glibc's malloc, since under jemalloc they stopped on signal 11 (once in
+CI for the stitch, six times of six for the slew repair's changes).
 
 ## Use
 
@@ -208,7 +181,7 @@ Other targets:
 | `make check_floorplan` | Floorplan and scan targets on the placed database |
 | `make check_outline` | The outline against the 52% rule on the scan netlist |
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
-| `make post_route` | Setup, hold and transition repair on extracted parasitics, then routing of the changed nets |
+| `make post_route` | Setup, hold and transition repair on extracted parasitics in a session under glibc's malloc, then routing of the changed nets under jemalloc |
 | `make eco` | The same repair once more on the repaired database, routing only when a cell changed |
 | `make compare_paths` | Worst routed setup paths at SS, stage by stage, on extraction and on the global-route estimate |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
