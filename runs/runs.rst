@@ -319,6 +319,26 @@ counted before detailed routing.
      - 40,601 router violations after iteration 1 of the third router run, three DRT-1231 stops
      - not taken
      - about 90 of rerouting at 12 threads when stopped (runs/post_route.rst, section 11)
+   * - 15
+     - post-route repair under glibc with three slew rounds (flow 1fea321), on its own estimate
+     - 16
+     - +30.1
+     - 0
+     - +15.4 (FF +10.0)
+     - not run
+     - not counted
+     - not taken
+     - about 25 at 8 threads with the extraction; 1,217 nets unwired
+   * - 15
+     - that repair rerouted by the router's session of flow 1006bdc (probe), extracted
+     - 16
+     - +5.0
+     - 0
+     - -12.3 (FF -30.6)
+     - not run
+     - 0 router violations after iteration 9
+     - not taken
+     - 46 of rerouting at 12 threads under jemalloc (peak 44.0 GB, no swap; runs/post_route.rst, section 12)
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
