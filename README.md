@@ -49,8 +49,8 @@ section 25).
 | Scan shift through 16 chains in tree order, four-state reset check | pass | pass on the final netlist, 31,557 flops (reset check with two waived flops) | run 9, `make gate_checks` |
 | Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints; run 14 after its post-route and ECO stages -22.2 ps, TNS -1.0 ns; run 15 after the post-route repair and rerouting +5.0 ps (a probe, section 12 of runs/post_route.rst) | run 9, sign-off; runs 14 and 15, post-route stage |
 | Clock skew at port registers, clock transition at TT | 62.5 ps, 60 ps | 82.7 ps at SS (one register), 157.8 ps on 115 clock pins | run 9, sign-off |
-| Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`); run 14 after the post-route repair, `func` +11.8 ps at SS and +3.7 ps at FF (`shift` not yet measured) | run 9, sign-off; run 14, post-route stage |
-| Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps; run 14 after the post-route repair, 128 pins over at SS, worst 382.1 ps (a clock gate's scan enable) | run 9, sign-off; run 14, post-route stage |
+| Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`); run 14 after its post-route and ECO stages, `func` +12.1 ps at SS and +8.1 ps at FF; run 15 after the post-route repair (probe), `func` -12.3 ps at SS and -30.6 ps at FF on five endpoints (`shift` not yet measured after routing) | run 9, sign-off; runs 14 and 15, post-route stage |
+| Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps; run 14 after its post-route stage, 128 pins over at SS, worst 382.1 ps (a clock gate's scan enable); run 15 after the post-route repair (probe), 170 pins over at SS, worst 237.5 ps | run 9, sign-off; runs 14 and 15, post-route stage |
 | Clock transition | at most 80 ps | 12 clock nets over at SS, worst 161.5 ps | run 9, `make check_final` |
 | Clock nets above the leaves on M6 and M7 | beyond pin access | 2,301 of 5,234 nets leave them, 2,967 um of wire beyond pin access | run 13, routed, the check of `make clock_layer_report` |
 | SLVT share | at most 35% of cells | 7.7% | run 9, `make check_final` |
