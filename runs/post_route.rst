@@ -983,6 +983,7 @@ down to 5.0 ps. Hold misses at five endpoints, four of them in the
 stage's work. More data pins exceed 150 ps than after run 14's stage, but
 the worst is 237.5 ps against 382.1 ps.
 
-These figures are a probe's, on the stage's own saved repair, not a stage
-run: the stage's database of this flow has not been written, and the ECO
+The tool's lines of the repair, the probe and attempt 8's stops are in
+runs/excerpts/post_route_run15.txt. These figures are a probe's, on the
+stage's own saved repair, not a stage run: the stage's database of this flow has not been written, and the ECO
 stage, finish and sign-off have not run on it.
