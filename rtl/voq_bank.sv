@@ -153,35 +153,71 @@ module voq_bank #(
   // Credit return
   // ---------------------------------------------------------------------------
 
-  // A slot free takes the output first and a framing-drop credit waits in the
-  // pending register. With the pending register full, a third credit in the
-  // same cycle (one-beat cells back to back across a slot free) is lost.
-  logic       pending_valid;
-  logic [3:0] pending_voq;
+  // A slot credit leaves in the cycle after its free. Framing credits wait
+  // in a count per VOQ and leave one per cycle without a slot credit, taken
+  // in rotation from the VOQ after the last one returned. A VOQ owes at most
+  // four credits, because the upstream holds no more, so no credit is lost.
+  logic [2:0]  owed [16];
+  logic [15:0] owed_any;
+  logic [31:0] owed_rotated;
+  logic [3:0]  owed_offset;
+  logic [3:0]  owed_voq;
+  logic [3:0]  rotation_start;
+  logic        owed_return;
+
+  for (genvar j = 0; j < 16; j++) begin : g_owed
+    assign owed_any[j] = (owed[j] != 3'd0);
+  end
+
+  // first owing VOQ from the rotation start
+  assign owed_rotated = {owed_any, owed_any} >> rotation_start;
+
+  always_comb begin
+    owed_offset = 4'd0;
+
+    for (int k = 15; k >= 0; k--) begin
+      if (owed_rotated[k]) begin
+        owed_offset = 4'(k);
+      end
+    end
+  end
+
+  assign owed_voq    = rotation_start + owed_offset;
+  assign owed_return = ~free_valid & (owed_any != 16'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      crd_valid     <= 1'b0;
-      crd_voq       <= 4'd0;
-      pending_valid <= 1'b0;
-      pending_voq   <= 4'd0;
+      crd_valid      <= 1'b0;
+      crd_voq        <= 4'd0;
+      rotation_start <= 4'd0;
     end else begin
-      if (free_valid) begin
-        crd_valid <= 1'b1;
-        crd_voq   <= free_voq;
+      crd_valid <= free_valid | owed_return;
+      crd_voq   <= free_valid ? free_voq : owed_voq;
 
-        if (!pending_valid) begin
-          pending_valid <= drop_credit_valid;
-          pending_voq   <= drop_credit_voq;
-        end
-      end else if (pending_valid) begin
-        crd_valid     <= 1'b1;
-        crd_voq       <= pending_voq;
-        pending_valid <= drop_credit_valid;
-        pending_voq   <= drop_credit_voq;
-      end else begin
-        crd_valid <= drop_credit_valid;
-        crd_voq   <= drop_credit_voq;
+      if (owed_return) begin
+        rotation_start <= owed_voq + 4'd1;
+      end
+    end
+  end
+
+  logic owed_clk;
+
+  clk_gate u_owed_gate (
+    .clk       (clk),
+    .enable    (drop_credit_valid | owed_return | rst),
+    .test_en   (scan_en),
+    .gated_clk (owed_clk)
+  );
+
+  always_ff @(posedge owed_clk) begin
+    if (rst) begin
+      for (int j = 0; j < 16; j++) begin
+        owed[j] <= 3'd0;
+      end
+    end else begin
+      for (int j = 0; j < 16; j++) begin
+        owed[j] <= owed[j] + 3'(drop_credit_valid && drop_credit_voq == 4'(j))
+                           - 3'(owed_return && owed_voq == 4'(j));
       end
     end
   end
@@ -198,6 +234,12 @@ module voq_bank #(
 
     if (!rst && free_valid) begin
       assert (occupied[free_voq] != 3'd0);
+    end
+
+    for (int j = 0; j < 16; j++) begin
+      if (!rst) begin
+        assert (owed[j] <= 3'd4);
+      end
     end
   end
 
