@@ -19,8 +19,8 @@ set signal_bottom_layer  M2
 # the outline is sized for 52% until RTL freeze fixes it. The core margin is
 # a multiple of both the 0.27 um row and the 0.048 um M4 track pitch, so a
 # macro flush with the south core edge is on both grids.
-set die_width            392.0
-set die_height           245.0
+set die_width            396.0
+set die_height           247.5
 set core_margin          2.16
 
 # Northeast keep-out, a square of one fifth of the die height
