@@ -22,7 +22,11 @@ signed off, because its sign-off run ended with ``SIGNOFF FAIL``
 (section 12). Every figure below names the run that made it. "Run 9" is
 the finish stage or the sign-off run of run 9, and "hand-off of run 9" is
 ``make handoff`` on run 9's final database with the flow of commit
-``80eda3a`` (*sch_plane clock tree and routing*, section 18).
+``80eda3a`` (*sch_plane clock tree and routing*, section 18). The current
+RTL returns framing credits from a count per VOQ (*sch_plane design
+specification*, section 3.6), and its outline is 396.0 x 247.5 um (section
+7.1 there). No hand-off of that netlist exists yet, so the outline, pins
+and figures below are still those of run 9.
 
 2. Views
 ========
@@ -329,14 +333,17 @@ Case                 Behaviour and chip requirement
 ===================  =====================================================
 Power-up             Both resets are applied. After both are released,
                      ``ing_ready`` rises once the ``CONFIG`` reset value is
-                     loaded, typically within 20 ``core_clk`` cycles. It
-                     stays 0 while ``hresetn`` is held.
+                     loaded, within 32 ``core_clk`` cycles of the later
+                     release with both clocks at speed. It stays 0 while
+                     ``hresetn`` is held.
 ``core_rst_n``       ``ing_ready``, ``egr_valid`` and ``crd_valid`` are 0
-alone                during reset, and every VOQ is empty after it. The
-                     upstream must restart with four credits per VOQ at a
-                     header beat, and the downstream must drop a cell cut
-                     off without ``egr_last``. Both belong to the chip's
-                     ``core_clk`` reset domain with the block.
+alone                from the first ``core_clk`` edge after the fall until
+                     ``ing_ready`` rises again, and every VOQ is empty
+                     after the reset. The upstream must restart with four
+                     credits per VOQ at a header beat, and the downstream
+                     must drop a cell cut off without ``egr_last``. Both
+                     belong to the chip's ``core_clk`` reset domain with the
+                     block.
 ``hresetn`` alone    The AHB registers return to their reset values, and
                      the datapath keeps its last configuration until
                      software writes ``CONFIG`` again. The slave leaves

@@ -173,7 +173,11 @@ reset, spends one for each cell that it starts, and gains one for each cycle
 in which ``crd_valid[p]`` is 1 with ``crd_voq[p]`` naming the VOQ. At most
 one credit per input is returned in a cycle. A slot, and so its credit, is
 freed only after the last of the cell's four SRAM words has been read for
-transfer, so a new cell can never overwrite unread words.
+transfer, so a new cell can never overwrite unread words. The slot credit
+is presented on ``crd_valid`` in the cycle after the free. While
+``egr_ready`` of the cell's output stays 1, it is presented from the 10th
+edge after the edge that presents the cell's first egress beat at the
+latest.
 
 The block decides at the header beat whether a cell is accepted. It counts
 the occupied slots of each VOQ from the header of a cell to the read of its
@@ -201,11 +205,15 @@ input's ``DROP_CELLS`` counter once.
 
 A cell dropped for a framing error that had passed the credit check returns
 its credit, because the upstream has spent one for it, and releases its
-slot in the cycle after the drop is detected. The credit leaves one or more
-cycles later. When a slot credit and such a credit fall in one cycle, the
-slot credit leaves first, and one framing credit can wait. Only a run of
-nine or more one-beat cells in a row, each with credit, across a slot free
-can need more than that, and then one framing credit is lost.
+slot in the cycle after the drop is detected. The drop is detected at the
+last beat of a short cell and at beat 15 of a long cell.
+
+Framing credits are counted per VOQ and never lost. One of them is
+returned in every cycle in which no slot credit is returned, and the VOQs
+take turns, starting from the one after the VOQ last returned. A framing
+credit is presented on ``crd_valid`` from the second edge after the edge
+that takes the detecting beat at the port when no other credit of the
+input is waiting, and from the 80th edge at the latest.
 
 4.4 Requests that meet
 ----------------------
@@ -269,6 +277,10 @@ Each VOQ is weighted with 3 bits as follows.
    * - Otherwise
      - 1 + grade
 
+The wait is the number of consecutive snapshots that find the VOQ nonempty
+with no dequeue since the one before. The VOQ weighs 6 from the snapshot at
+which its wait reaches ``AGE_LIMIT``.
+
 The grade of VOQ (i, j) is the number of the four thresholds 1/4, 1/2, 3/4
 and 1 times the mean backlog of output j that its backlog b reaches, where
 the backlog is the header depth of its latest cell plus its local count.
@@ -287,9 +299,10 @@ are left out. Each unassigned input whose best value v1 is positive bids for
 its best output the price plus v1 - v2 + 1/16, where v2 is the second value
 floored at 0. Of equal best values the lower output number is taken. Each
 output takes its highest bid, raises its price to it and frees its previous
-owner. Of equal bids the input that comes first from a rotating start wins.
-The start advances by one input each cell time. With 16 bid engines four
-rounds run in each cell time, and with 8 engines two.
+owner. Of equal bids the input that comes first in the order s, s + 1, ...,
+s + 15 (modulo 16) wins, where the start s is 0 after a core reset and
+rises by one each cell time. With 16 bid engines four rounds run in each
+cell time, and with 8 engines two.
 
 The previous cell time's owners and prices seed round 1. A seed is dropped
 when its input or output is busy (section 5.4) or its VOQ holds no second
@@ -310,9 +323,11 @@ after the last beat of the previous cell has passed, never at a cell-time
 boundary. Each output has an 8-beat FIFO ahead of its egress register.
 
 A beat is transferred on a ``core_clk`` edge where ``egr_valid`` and
-``egr_ready`` are both 1. While ``egr_valid`` is 1 and ``egr_ready`` is 0,
-``egr_valid``, ``egr_data`` and ``egr_last`` hold their values. When ``egr_ready`` is 0 the FIFO fills to its
-stall threshold and the stall holds the connected input's lane and reads.
+``egr_ready`` are both 1. ``egr_valid`` does not wait for ``egr_ready``.
+While ``egr_valid`` is 1 and ``egr_ready`` is 0, ``egr_valid``,
+``egr_data`` and ``egr_last`` hold their values. When ``egr_ready`` is 0
+the FIFO fills to its stall threshold and the stall holds the connected
+input's lane and reads.
 No beat is lost or repeated, and the cells of one output never mix.
 
 An input or output holds at most the transfer under way and one more. A
@@ -323,10 +338,11 @@ output busy, so the matcher normally avoids it.
 5.5 Service bound
 -----------------
 
-When every input keeps cells for one output, each input is served at least
-once in every 64 cell times (1,024 cycles). The decay of section 5.3 and the
-rotating priority give 16 cell times in the model; the bound leaves room for
-the grading and the age rule.
+When every input keeps cells for one output, with ``DECAY_STEP`` of 2 or
+more and ``AGE_LIMIT`` of 40 or less, each input is served at least once in
+every 64 cell times (1,024 cycles). A smaller step can let an owner keep an
+output against inputs of equal weight indefinitely, and each cell time of
+``AGE_LIMIT`` above 40 adds one to the bound.
 
 5.6 Latency
 -----------
@@ -356,7 +372,9 @@ IDLE and BUSY transfers get a zero-wait OKAY response.
 ----------------
 
 The registers are listed below. Counters are 32 bits wide, wrap, and are
-cleared by a reset of the core domain.
+cleared by a reset of the core domain. A counter counts a cell at the edge
+given in the table, and a read whose address phase ends two or more
+``core_clk`` cycles after that edge includes it.
 
 .. list-table::
    :header-rows: 1
@@ -377,37 +395,47 @@ cleared by a reset of the core domain.
      - RW
      - 0x00001808
      - [3:0] ``DECAY_STEP``, price decay per cell time in 1/16; [13:8]
-       ``AGE_LIMIT``, cell times; other bits read 0
+       ``AGE_LIMIT``, cell times; other bits read 0. The service bound of
+       section 5.5 holds for ``DECAY_STEP`` 2 to 15 and ``AGE_LIMIT`` 0 to 40.
    * - 0x008
      - ``STATUS``
      - RO
      -
      - [0] core domain in reset; [1] configuration transfer pending;
-       [2] core configuration loaded
+       [2] core configuration loaded. Bits 0 and 2 lag the core by up to
+       three ``hclk`` cycles and read 0 in a transfer whose address phase
+       ends in the first four ``hclk`` cycles after ``hresetn`` rises. Other
+       bits read 0.
    * - 0x100 + 4p
      - ``IN_CELLS[p]``
      - RO
      - 0
-     - Cells accepted at input p
+     - Cells accepted at input p, counted at the edge that takes the last
+       beat
    * - 0x140 + 4p
      - ``DROP_CELLS[p]``
      - RO
      - 0
-     - Cells dropped at input p, for credit or framing errors
+     - Cells dropped at input p, for credit or framing errors, counted at
+       the edge that takes the header of a cell without credit or the beat
+       that shows a framing error
    * - 0x180 + 4p
      - ``OUT_CELLS[p]``
      - RO
      - 0
-     - Cells delivered at output p (handshakes with ``egr_last``)
+     - Cells delivered at output p, counted at the handshake with
+       ``egr_last``
 
 6.3 Configuration transfer
 --------------------------
 
 A write to ``CONFIG`` completes without wait states and starts a transfer
-of the whole register to the core domain, where it takes effect within a
-few core cycles. A second write to ``CONFIG`` while a transfer is pending is
-held with wait states until that transfer completes, so the core never
-takes a torn value. While the core domain is in reset, writes complete
+of the whole register to the core domain, where it takes effect within
+three ``hclk`` cycles of the end of the write. With the core out of reset
+the transfer stays pending for at most 10 ``hclk`` cycles after the end of
+the write. A second write to ``CONFIG`` while a transfer is pending is held
+with wait states until that transfer completes, at most 11, so the core
+never takes a torn value. While the core domain is in reset, writes complete
 without wait states, and the last value written is sent once the core leaves
 reset. A read of ``CONFIG`` returns the value last written, or the reset
 value, including a read that directly follows the write.
@@ -431,11 +459,15 @@ a pending counter read takes effect only after the read completes.
 7.1 Core reset alone
 --------------------
 
-While ``core_rst_n`` is 0, ``ing_ready``, ``egr_valid`` and ``crd_valid``
-are 0. After release every VOQ is empty, every price and owner is cleared
-and the counters are 0. The upstream port logic and the downstream egress
-logic share the core reset domain of the chip, so the specification requires
-of them:
+From the first ``core_clk`` edge after ``core_rst_n`` falls until
+``ing_ready`` rises after the release, ``ing_ready``, ``egr_valid`` and
+``crd_valid`` are 0. They are registers that take the reset on a clock
+edge, so they keep their values until that edge. The fall can take up to
+one cycle to reach them, and a fall less than that ahead of an edge takes
+effect one edge later. After release every VOQ is empty, every price and
+owner is cleared and the counters are 0. The upstream port logic and the
+downstream egress logic share the core reset domain of the chip, so the
+specification requires of them:
 
 - the upstream restarts with four credits per VOQ, at a header beat;
 - the downstream drops a cell that was cut off without ``egr_last``.
@@ -470,8 +502,9 @@ then answered as usual.
 
 Both resets are applied at power-up. After both are released, the AHB side
 sends the ``CONFIG`` reset value to the core, and ``ing_ready`` rises once
-it has been loaded, typically within 20 ``core_clk`` cycles. If ``hresetn``
-is held, ``ing_ready`` stays 0.
+it has been loaded, within 32 ``core_clk`` cycles of the later of the two
+releases with both clocks at speed. If ``hresetn`` is held, ``ing_ready``
+stays 0.
 
 8. Test
 =======

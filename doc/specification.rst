@@ -152,8 +152,9 @@ assertion.
 
 A matched cell is dequeued at dispatch. Its reader takes words in odd
 phases into a two-word buffer and sends them on its lane one beat per cycle.
-Because the first read of a transfer dispatched at phase 0 is in phase 1,
-its beats leave in phases 4 to 19, and its last three beats fall into the
+The reader takes a transfer dispatched at phase 0 at the end of phase 1 and
+issues its first read in phase 2, and the SRAM reads the word in phase 3.
+The beats therefore leave in phases 6 to 21, and the last six fall into the
 next cell time. The reader may read the first word of the next transfer
 while the last word of the current one is leaving, so transfers of one input
 follow each other without a gap.
@@ -189,7 +190,10 @@ read from the SRAM, so a stalled cell keeps its slot.
 
 The requirement is at most 48 cycles from the edge that takes a cell's last
 ingress beat to the edge that presents its first egress beat, without
-contention. The worst case of this pipeline is given below.
+contention. The worst case is a last beat taken at the end of phase 11. Its
+word is complete in an even phase and waits for the next write slot, and
+the count rises just after the snapshot of phase 14. The steps of this case
+are given below.
 
 .. list-table::
    :header-rows: 1
@@ -197,34 +201,61 @@ contention. The worst case of this pipeline is given below.
 
    * - Step
      - Cycles
-   * - Ingress port register
+   * - Word complete in phase 12, held for the odd phase
      - 1
-   * - Last word packed and written in the next even phase
-     - 2
-   * - VOQ count updated
+   * - Word loaded into the write register at the end of phase 13
      - 1
-   * - Wait for the next snapshot
+   * - SRAM write in phase 14, commit registered
+     - 1
+   * - VOQ count updated at the end of phase 15
+     - 1
+   * - Wait for the next snapshot at the end of phase 14
      - 15
    * - Snapshot loaded by the matcher
      - 1
    * - Auction rounds
      - 16
-   * - Dispatch
+   * - Dispatch registered at the end of phase 0
      - 1
-   * - First read in phase 1, word captured
-     - 2
+   * - Dequeue and reader transfer register at the end of phase 1
+     - 1
+   * - First read issued at the end of phase 2
+     - 1
+   * - SRAM read in phase 3
+     - 1
+   * - Word captured in the reader buffer
+     - 1
    * - Lane register
      - 1
    * - Crossbar register
      - 1
-   * - Egress FIFO to egress register
+   * - Egress register, FIFO empty
      - 1
    * - Total
-     - 42
+     - 44
 
-Six cycles remain. The backlog grades are not on this path, because a new
+Four cycles remain. Over the 16 phases of the last beat the figure ranges
+from 29 to 44 cycles. The backlog grades are not on this path, because a new
 cell bids with weight 1 plus the last grade of its VOQ as soon as its count
 is in a snapshot. The measured figure is the bench's ``latency_max_cycles``.
+
+3.6 Credit return
+-----------------
+
+Each ``voq_bank`` returns at most one credit per cycle from its
+``crd_valid`` register. A slot credit is returned in the cycle after
+``cell_reader`` frees the slot. Slot frees of one input come at most once
+in 8 cycles, because reads are issued only in even phases and a slot has
+four words.
+
+A framing drop raises a three-bit count of owed credits of its VOQ at the
+end of the cycle in which ``ing_writer`` detects it, because the drop
+signal comes straight from the beat register. A VOQ owes at most four
+credits, since the upstream holds no more, and an assertion checks it. In
+each cycle without a slot free one owed credit is returned, from the first
+owing VOQ in order from a rotating start. The start moves to the VOQ after
+each one returned. The resulting bound on the wait is given in the
+interface specification, section 4.3.
 
 4. Memories
 ===========
@@ -252,8 +283,9 @@ Weights are 3 bits. Weight 0 marks a VOQ with no cell. A nonempty VOQ
 weighs 1 plus its grade, which is the number of the thresholds 1/4, 1/2, 3/4
 and 1 times the mean backlog of its output that its own backlog reaches, as
 in the graded-length matching of "Novel scheduling algorithm in high-speed
-crossbar and its performance analysis" (sections 2.2 and 3). The backlog is
-the upstream depth from the VOQ's latest header plus its local count.
+crossbar and its performance analysis" (sections 2.2 and 3). Unlike the
+paper, a threshold counts as reached at equality. The backlog is the
+upstream depth from the VOQ's latest header plus its local count.
 
 A VOQ that has waited ``AGE_LIMIT`` cell times or more while nonempty and
 without a dequeue weighs 6, above every grade. The upstream depth of a VOQ
@@ -466,17 +498,17 @@ The derivation is summarised below for the frozen RTL with 16 bid engines.
    * - Item
      - Value
    * - Standard cells with taps, scan netlist
-     - 24,206 um2
+     - 25,185 um2
    * - Sixteen SRAMs of 16.72 x 84 um
      - 22,472 um2
    * - Free core area needed at 52%
-     - 89,765 um2
+     - 91,648 um2
    * - Exact outline
-     - 389.1 x 243.2 um
+     - 393.1 x 245.7 um
    * - Outline, height rounded up to 2.5 um
-     - 392.0 x 245.0 um (96,040 um2)
+     - 396.0 x 247.5 um (98,010 um2)
    * - Keep-out
-     - 49.0 x 49.0 um
+     - 49.5 x 49.5 um
    * - Utilization at that outline
      - 51.2%
 
