@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=ahb",
-      "+test=violations"
+      "+test=violations",
+      "+test=framing_credits"
     ]
   },
   "spec": "doc/interface.rst",

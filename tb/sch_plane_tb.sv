@@ -1247,6 +1247,273 @@ module sch_plane_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // framing_credits
+  // ---------------------------------------------------------------------------
+
+  // Runs of one-beat cells return one framing credit per cycle while slot
+  // frees of a stalled VOQ of the same input fall inside the run. The
+  // upstream must end with all four credits of every VOQ, none lost and none
+  // in excess (interface specification 4.2 and 4.3).
+
+  localparam int FRAMING_INPUT  = 5;
+  localparam int FRAMING_OUTPUT = 11;
+  localparam int FRAMING_CELLS  = 74;
+  localparam int FRAMING_DELAY  = 4;
+  localparam int SETTLE_CYCLES  = 400;
+
+  // per input: the VOQ whose slot credits are watched, the one-beat cells
+  // taken and the cycles of the watched slot credits
+  bit framing_watch = 0;
+  int framing_slot [16];
+  bit framing_header [16];
+  int framing_beats [16];
+  int framing_first [16];
+  int framing_last [16];
+  int framing_slot_credits [16][$];
+
+  always @(posedge core_clk) begin
+    if (framing_watch && core_rst_n) begin
+      for (int i = 0; i < 16; i++) begin
+        if (ing_valid[i] && ing_ready[i]) begin
+          if (framing_header[i] && ing_last[i]) begin
+            if (framing_first[i] < 0)
+              framing_first[i] = cycle;
+            framing_last[i] = cycle;
+            framing_beats[i]++;
+          end
+          framing_header[i] = ing_last[i];
+        end
+        if (crd_valid[i] && int'(crd_voq[4 * i +: 4]) == framing_slot[i])
+          framing_slot_credits[i].push_back(cycle);
+      end
+    end
+  end
+
+  // Every input is idle at a header when the watch starts.
+  task automatic watch_framing();
+    for (int i = 0; i < 16; i++) begin
+      framing_header[i] = 1;
+      framing_beats[i] = 0;
+      framing_first[i] = -1;
+      framing_last[i] = -1;
+      framing_slot_credits[i].delete();
+    end
+    framing_watch = 1;
+  endtask
+
+  function automatic int input_credits(input int input_port);
+    int total = 0;
+    for (int j = 0; j < 16; j++)
+      total += u_source.credits(input_port, j);
+    return total;
+  endfunction
+
+  // slot credits of the watched VOQ that came back while the run was under way
+  function automatic int slot_credits_in_run(input int input_port);
+    int count = 0;
+    foreach (framing_slot_credits[input_port][k])
+      if (framing_slot_credits[input_port][k] >= framing_first[input_port] &&
+          framing_slot_credits[input_port][k] <= framing_last[input_port])
+        count++;
+    return count;
+  endfunction
+
+  // Four good cells to the watched VOQ of each chosen input fill it behind a
+  // held egress. The head cell can be read whole into the egress buffers
+  // while egr_ready is 0, so one slot may come back before the release.
+  // egr_ready rises on a fixed cell phase, so the slot frees that follow keep
+  // their distance from the release in every use.
+  task automatic fill_and_release(input logic [15:0] inputs, inout int tag, output int release_edge);
+    int waited = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (inputs[i]) begin
+        u_sink.hold_low[framing_slot[i]] = 1;
+        for (int k = 0; k < 4; k++)
+          u_source.push(i, framing_slot[i], 0, 0, tag++, 0, NORMAL, 16);
+      end
+    end
+    while (!u_source.idle() && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("the good cells were not all sent behind the held egress");
+    wait_cycles(100);
+    for (int i = 0; i < 16; i++)
+      if (inputs[i] && u_source.credits(i, framing_slot[i]) > 1)
+        fail($sformatf("VOQ (%0d,%0d) holds %0d credits behind a held egress, expected it full", i, framing_slot[i],
+                       u_source.credits(i, framing_slot[i])));
+    while (cycle % CELL_CYCLES != 0)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    for (int i = 0; i < 16; i++)
+      if (inputs[i])
+        u_sink.hold_low[framing_slot[i]] = 0;
+    release_edge = cycle;
+  endtask
+
+  // Bounded wait until traffic has left and every input holds the credits expected.
+  task automatic settle_credits(input int expected [16], input int limit);
+    int waited = 0;
+    bit settled = 0;
+    while (!(u_source.idle() && outstanding == 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("traffic did not drain in %0d cycles", limit));
+      u_scoreboard.report_outstanding();
+    end
+    waited = 0;
+    while (!settled && waited < SETTLE_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+      settled = 1;
+      for (int i = 0; i < 16; i++)
+        if (input_credits(i) != expected[i])
+          settled = 0;
+    end
+    wait_cycles(40);
+  endtask
+
+  // Main scenario. Input p sends four good cells to output a while
+  // egr_ready[a] is 0. A few cycles after egr_ready[a] rises, input p sends
+  // one-beat cells to the fifteen other outputs in turn, one every cycle,
+  // across the slot frees of VOQ (p, a). Returns the distances from the
+  // release to the slot credits that followed it.
+  task automatic framing_across_slot_frees(inout int tag, ref int free_offsets [$]);
+    int input_port = FRAMING_INPUT;
+    int slot_output = FRAMING_OUTPUT;
+    int expected [16];
+    int release_edge;
+    int start;
+    int missing;
+
+    for (int i = 0; i < 16; i++) begin
+      framing_slot[i] = -1;
+      expected[i] = 64;
+    end
+    framing_slot[input_port] = slot_output;
+    watch_framing();
+    fill_and_release(16'(1 << input_port), tag, release_edge);
+    start = u_source.cycle + FRAMING_DELAY;
+    for (int k = 0; k < FRAMING_CELLS; k++)
+      u_source.push(input_port, (slot_output + 1 + k % 15) % 16, 0, 0, tag++, start, SHORT, 1);
+    settle_credits(expected, 2000);
+    framing_watch = 0;
+
+    free_offsets.delete();
+    foreach (framing_slot_credits[input_port][k])
+      if (framing_slot_credits[input_port][k] >= release_edge)
+        free_offsets.push_back(framing_slot_credits[input_port][k] - release_edge);
+    $display("framing_credits: %0d one-beat cells at input %0d in cycles %0d to %0d, egr_ready[%0d] up at %0d",
+             framing_beats[input_port], input_port, framing_first[input_port], framing_last[input_port], slot_output,
+             release_edge);
+    begin
+      string cycles = "";
+      foreach (framing_slot_credits[input_port][k])
+        cycles = {cycles, $sformatf(" %0d", framing_slot_credits[input_port][k])};
+      $display("framing_credits: slot credits of VOQ (%0d,%0d) in cycles%s, %0d of them inside the run", input_port,
+               slot_output, cycles, slot_credits_in_run(input_port));
+    end
+
+    // the scenario itself: an unbroken run across the slot frees
+    if (framing_beats[input_port] != FRAMING_CELLS ||
+        framing_last[input_port] - framing_first[input_port] != FRAMING_CELLS - 1)
+      fail($sformatf("run of %0d one-beat cells at input %0d took %0d beats in %0d cycles, expected one per cycle",
+                     FRAMING_CELLS, input_port, framing_beats[input_port],
+                     framing_last[input_port] - framing_first[input_port] + 1));
+    if (framing_slot_credits[input_port].size() != 4)
+      fail($sformatf("VOQ (%0d,%0d) returned %0d slot credits for its four cells", input_port, slot_output,
+                     framing_slot_credits[input_port].size()));
+    if (slot_credits_in_run(input_port) < 2)
+      fail($sformatf("only %0d slot credits of VOQ (%0d,%0d) came back inside the run", slot_credits_in_run(input_port),
+                     input_port, slot_output));
+
+    // every credit back: four per VOQ, none beyond
+    missing = 64 - input_credits(input_port);
+    for (int j = 0; j < 16; j++)
+      if (u_source.credits(input_port, j) != 4)
+        fail($sformatf("VOQ (%0d,%0d) holds %0d credits after traffic stopped, expected 4", input_port, j,
+                       u_source.credits(input_port, j)));
+    if (missing != 0)
+      fail($sformatf("input %0d holds %0d of its 64 credits after traffic stopped, %0d missing", input_port,
+                     64 - missing, missing));
+  endtask
+
+  // Variants, all inputs at once: input q runs 9 to 24 one-beat cells to the
+  // single VOQ (q, b), placed to end at the last slot free of VOQ (q, c), so
+  // that short runs cross one slot free and long runs two.
+  task automatic framing_single_voq(inout int tag, input int free_offsets [$], ref int sent [16]);
+    int expected [16];
+    int cells [16];
+    int run_output [16];
+    int release_edge;
+    int last_free;
+
+    for (int i = 0; i < 16; i++) begin
+      framing_slot[i] = (i + 9) % 16;
+      run_output[i] = (i + 3) % 16;
+      cells[i] = 9 + (7 * i) % 16;
+      expected[i] = input_credits(i);
+    end
+    last_free = free_offsets.size() == 0 ? 2 * CELL_CYCLES : free_offsets[free_offsets.size() - 1];
+    watch_framing();
+    fill_and_release('1, tag, release_edge);
+    for (int i = 0; i < 16; i++) begin
+      int start = u_source.cycle + last_free - cells[i];
+      if (start < u_source.cycle)
+        start = u_source.cycle;
+      for (int k = 0; k < cells[i]; k++)
+        u_source.push(i, run_output[i], 0, 0, tag++, start, SHORT, 1);
+      sent[i] += cells[i];
+    end
+    settle_credits(expected, 2000);
+    framing_watch = 0;
+
+    for (int i = 0; i < 16; i++) begin
+      int lost = expected[i] - input_credits(i);
+      $display("framing_credits: %0d one-beat cells to VOQ (%0d,%0d) in cycles %0d to %0d, %0d slot credits inside",
+               framing_beats[i], i, run_output[i], framing_first[i], framing_last[i], slot_credits_in_run(i));
+      if (framing_beats[i] != cells[i])
+        fail($sformatf("input %0d took %0d of its %0d one-beat cells", i, framing_beats[i], cells[i]));
+      if (framing_slot_credits[i].size() != 4)
+        fail($sformatf("VOQ (%0d,%0d) returned %0d slot credits for its four cells", i, framing_slot[i],
+                       framing_slot_credits[i].size()));
+      if (slot_credits_in_run(i) < 1)
+        fail($sformatf("run of %0d one-beat cells to VOQ (%0d,%0d) crossed no slot free of VOQ (%0d,%0d)", cells[i], i,
+                       run_output[i], i, framing_slot[i]));
+      if (lost != 0)
+        fail($sformatf("run of %0d one-beat cells to VOQ (%0d,%0d) across slot frees of VOQ (%0d,%0d): missing %0d, %s",
+                       cells[i], i, run_output[i], i, framing_slot[i], lost,
+                       $sformatf("VOQ (%0d,%0d) holds %0d credits", i, run_output[i], u_source.credits(i, run_output[i]))));
+    end
+  endtask
+
+  task automatic run_framing_credits();
+    int tag = DIRECTED_TAG;
+    int free_offsets [$];
+    int sent [16];
+    logic [31:0] value;
+    power_up(0);
+    for (int i = 0; i < 16; i++)
+      sent[i] = 0;
+
+    framing_across_slot_frees(tag, free_offsets);
+    sent[FRAMING_INPUT] += FRAMING_CELLS;
+    framing_single_voq(tag, free_offsets, sent);
+
+    // each one-beat cell counts once as a drop
+    for (int i = 0; i < 16; i++) begin
+      read_counter(DROP_CELLS + 12'(4 * i), COUNTER_WAITS, value);
+      if (value != 32'(sent[i]) || dropped[i] != sent[i])
+        fail($sformatf("DROP_CELLS[%0d] reads %0d, scoreboard counts %0d, bench sent %0d one-beat cells", i, value,
+                       dropped[i], sent[i]));
+    end
+    drain(4000);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------------------
 
@@ -1268,17 +1535,18 @@ module sch_plane_tb;
 
     $display("test %s, core_clk %.3f ns", test, period_ns);
     case (test)
-      "workload":     run_workload();
-      "burst":        run_burst();
-      "latency":      run_latency();
-      "model":        run_model();
-      "backpressure": run_backpressure();
-      "hotspot":      run_hotspot();
-      "core_reset":   run_core_reset();
-      "ahb_reset":    run_ahb_reset();
-      "ahb":          run_ahb();
-      "violations":   run_violations();
-      default:        fail($sformatf("unknown test %s", test));
+      "workload":        run_workload();
+      "burst":           run_burst();
+      "latency":         run_latency();
+      "model":           run_model();
+      "backpressure":    run_backpressure();
+      "hotspot":         run_hotspot();
+      "core_reset":      run_core_reset();
+      "ahb_reset":       run_ahb_reset();
+      "ahb":             run_ahb();
+      "violations":      run_violations();
+      "framing_credits": run_framing_credits();
+      default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
