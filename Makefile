@@ -147,7 +147,9 @@ $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing De
 # violations that the rerouting leaves, and skips the router when the
 # repair changes nothing. In both, the repair runs in a session of its own
 # under glibc's malloc (repair_routed.tcl), and the router under jemalloc.
-ROUTED_REPAIR := $(TREE_COMMON) $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/routed_reports.tcl $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/slew_repair.tcl
+# The repair and the reports after rerouting time the func and shift modes
+# together (modes.tcl).
+ROUTED_REPAIR := $(TREE_COMMON) $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/modes.tcl $(SCRIPTS)/resolve_sdc.tcl $(SCRIPTS)/routed_timing.tcl $(SCRIPTS)/routed_reports.tcl $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/slew_repair.tcl
 $(eval $(call layout_stage,post_route,post_route.tcl,detail_route,Repair Routing Routing_capacity Post_route Legalization,detail_route.odb,$(ROUTED_REPAIR)))
 $(eval $(call layout_stage,eco,eco.tcl,post_route,Repair Routing Routing_capacity Post_route Eco Legalization,post_route.odb,$(ROUTED_REPAIR) $(SCRIPTS)/post_route.tcl))
 

@@ -12,7 +12,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] routed_reports.tcl]
 
 # The ECO stage runs this script again on the repaired database.
 if {![info exists repair_stage]} {
@@ -125,25 +124,23 @@ save_stage $repair_stage
 # ===========================================================================
 
 # Extraction drops the router's patches, so it follows the saved database.
-set rerouted_spef [file join $build_dir $repair_stage.spef]
+# Both modes are then timed in a session of their own (routed_timing.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $rerouted_spef
-read_spef -corner ss $rerouted_spef
-read_spef -corner ff $rerouted_spef
+write_spef [file join $build_dir $repair_stage.spef]
 
-report_corners $repair_stage
-report_electrical $repair_stage
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -format end -digits 1 -scenes ss > [file join $reports ${repair_stage}_setup_ends.txt]
-report_checks -path_delay min -group_path_count 20 -format end -digits 1 -scenes ff \
-    > [file join $reports ${repair_stage}_hold_ends.txt]
-
-# Worst paths with the clock network in full, whose last lines give the
-# clock reconvergence pessimism that the timer removed
-report_checks -path_delay max -format full_clock_expanded -digits 1 -scenes ss \
-    > [file join $reports ${repair_stage}_setup_path.txt]
-report_checks -path_delay min -format full_clock_expanded -digits 1 -scenes ss \
-    > [file join $reports ${repair_stage}_hold_path_ss.txt]
-report_checks -path_delay min -format full_clock_expanded -digits 1 -scenes ff \
-    > [file join $reports ${repair_stage}_hold_path_ff.txt]
+set timing_log [file join $build_dir logs ${repair_stage}_timing.log]
+if {[catch {
+    exec env -u LD_PRELOAD TIMING_STAGE=$repair_stage \
+        openroad -no_init -no_splash -exit -threads $post_route_repair_threads \
+        [file join [file dirname [info script]] routed_timing.tcl] >& $timing_log
+} message]} {
+    error "timing of $repair_stage failed (see $timing_log): $message"
+}
+set channel [open $timing_log]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^(slack|electrical) } $line]} {
+        puts $line
+    }
+}
+close $channel

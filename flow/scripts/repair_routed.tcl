@@ -10,11 +10,14 @@
 # extracts the routed database, repairs, legalizes, unwires the nets that
 # the repair changed, routes them globally, and saves the database with
 # those routes and the count of unwired nets for the router's session.
-# The stage comes from REPAIR_STAGE and ROUTED_STAGE.
+# The func and shift modes are timed together (modes.tcl), so the repair
+# keeps the shift mode's hold on the routed wires as well. The stage comes
+# from REPAIR_STAGE and ROUTED_STAGE.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 source [file join [file dirname [info script]] slew_repair.tcl]
 source [file join [file dirname [info script]] routed_reports.tcl]
 
@@ -36,12 +39,11 @@ exec openroad -no_init -no_splash -exit -threads $post_route_repair_threads \
     [file join [file dirname [info script]] extract_routed.tcl] \
     >& [file join $build_dir logs ${repair_stage}_extract.log]
 
-open_stage $routed_stage
+set routed_database [file join $build_dir $routed_stage.odb]
+read_db $routed_database
 set_thread_count $post_route_repair_threads
 puts "instances renamed apart from nets: [rename_cells_apart_from_nets]"
-
-read_spef -corner ss $routed_spef
-read_spef -corner ff $routed_spef
+read_routed $routed_database $routed_spef $repair_stage
 
 report_corners ${repair_stage}_routed
 report_electrical ${repair_stage}_routed
