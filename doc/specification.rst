@@ -498,19 +498,19 @@ The derivation is summarised below for the frozen RTL with 16 bid engines.
    * - Item
      - Value
    * - Standard cells with taps, scan netlist
-     - 25,185 um2
+     - 25,196 um2
    * - Sixteen SRAMs of 16.72 x 84 um
      - 22,472 um2
    * - Free core area needed at 52%
-     - 91,648 um2
+     - 91,669 um2
    * - Exact outline
-     - 393.1 x 245.7 um
+     - 393.2 x 245.7 um
    * - Outline, height rounded up to 2.5 um
      - 396.0 x 247.5 um (98,010 um2)
    * - Keep-out
      - 49.5 x 49.5 um
    * - Utilization at that outline
-     - 51.2%
+     - 51.3%
 
 7.2 SRAM field
 --------------

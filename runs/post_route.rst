@@ -987,3 +987,74 @@ The tool's lines of the repair, the probe and attempt 8's stops are in
 runs/excerpts/post_route_run15.txt. These figures are a probe's, on the
 stage's own saved repair, not a stage run: the stage's database of this flow has not been written, and the ECO
 stage, finish and sign-off have not run on it.
+
+13. Shift timed beside func in the routed repair (commit ``bcc0c11``)
+=====================================================================
+
+Cause
+-----
+
+Every routed repair read ``sch_plane_func.sdc`` alone, so the hold of the
+``shift`` mode was repaired once, on placement parasitics before global
+routing (+5.6 ps at FF in run 15), and the only shift timing on routed
+wires, run 9's sign-off, missed by -67.0, -38.0 and -33.0 ps at SS, TT and
+FF. Each routed repair since changed cells and wires on scan paths without
+timing shift.
+
+Fix
+---
+
+The repair session and the reports after rerouting now hold four scenes,
+``func`` and ``shift`` at SS and FF, in one OpenSTA session with one copy
+of the extracted parasitics (``modes.tcl``), so one ``repair_timing
+-setup -hold`` sees both modes. Two probes decided the order of the
+session.
+
+- On a block of three cells, scenes defined before the SDCs took the
+  constraints of the wrong mode: the func scenes came out unconstrained
+  (worst slack 1e+42) and, with the shift scenes defined first, the func
+  scenes showed shift's figures. With the SDCs read first and the scenes
+  defined after, each scene matched a single-mode session, and
+  ``repair_timing -hold`` repaired a shift-only hold miss (-121.3 ps at FF
+  to +6.9 ps).
+- With the SDCs read first, the sign-off helper's ``at_mean_arrival``
+  finds no clock arrival, because the mode has no scene yet, and the port
+  budgets lose their reference register. On run 16's floorplan database,
+  func hold came out at -5,888.9 ps at SS against -2,442.9 ps in a
+  single-mode session.
+
+Each mode's SDC is therefore read alone on the stage and its parasitics
+and written back by ``write_sdc`` with the reference registers fixed
+(``resolve_sdc.tcl``, two sessions side by side), and the four-scene
+session reads those. On run 16's floorplan database with placement
+estimates, the four scenes gave exactly the figures of single-mode
+sessions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Floorplan database, placement estimate
+     - Single mode
+     - Four scenes, SDCs as written
+     - Four scenes, resolved SDCs
+   * - func SS setup / hold
+     - -3,527.2 / -2,442.9 ps
+     - -5,720.3 / -5,888.9 ps
+     - -3,527.2 / -2,442.9 ps
+   * - func FF setup / hold
+     - -907.5 / -1,083.2 ps
+     - -2,392.5 / -3,156.4 ps
+     - -907.5 / -1,083.2 ps
+   * - shift SS setup / hold
+     - +3,268.7 / -2,711.4 ps
+     - +1,547.5 / -6,318.9 ps
+     - +3,268.7 / -2,711.4 ps
+   * - shift FF setup / hold
+     - +4,276.9 / -1,147.9 ps
+     - +4,276.9 / -3,156.4 ps
+     - +4,276.9 / -1,147.9 ps
+
+The figures are of an unplaced database and show only that the modes
+read alike. Not yet run: the repair on a routed database, its run time
+and memory with four scenes, and the reports after rerouting.

@@ -12,36 +12,38 @@ asynchronous `hclk`, and closes at an end-of-life timing grade.
 
 ## Targets and results
 
-Every figure below comes from the RTL of commit `a7e79bc`, which is frozen.
-The bench figures are from `signoff run signoff/sch_plane.toml --only bench`
-and the mutants and coverage from `make test`. The placement figures are
-from run 3 (`make place_report`: SS, graded, ideal clocks) with the flow of
-commit `542f963`, on the 16-engine netlist, and were given again to the
-tenth of a picosecond by runs 8 and 9. The figures after placement are
-from run 9, with the flow of commit `d255e83`, and its full sign-off run
-(`signoff run signoff/sch_plane.toml --record`, runs/route.rst, section 16),
-except where the table names run 13 (flow of commit `06f1b2b`, routed but
-not yet repaired or signed off, runs/route.rst, section 23) or run 14
-(global routing with the flow of commit `d3b4add`, detailed routing with
-that of `97262f6`, runs/route.rst, section 24, and the post-route stage
-with that of `ec903a0`, runs/post_route.rst, section 8) or run 15 (run
-14's flow rebuilt from synthesis with commit `ab7c012`, runs/route.rst,
-section 25).
+The RTL changed after the layout runs below: commit `559533c` returns
+framing credits from a count per VOQ, so that none is lost (interface
+specification, section 4.3), and the larger netlist needs an outline of
+396 x 247.5 um. The bench, coverage and mutant figures are from
+`make test` at commit `35a060c` on that RTL, the synthesis count from run
+16 (synthesis to global placement so far, flow of commit `bcc0c11`). Every
+layout figure is still from the earlier RTL of commit `a7e79bc` and its
+outline of 392 x 245 um. The placement figures are from run 3
+(`make place_report`: SS, graded, ideal clocks) with the flow of commit
+`542f963`, and were given again to the tenth of a picosecond by runs 8
+and 9. The figures after placement are from run 9, with the flow of
+commit `d255e83`, and its full sign-off run (`signoff run
+signoff/sch_plane.toml --record`, runs/route.rst, section 16), except
+where the table names run 13 (flow of commit `06f1b2b`, runs/route.rst,
+section 23), run 14 (runs/route.rst, section 24, and runs/post_route.rst,
+section 8) or run 15 (commit `ab7c012`, runs/route.rst, section 25, and
+runs/post_route.rst, sections 11 and 12).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Delivered throughput, 90% uniform load | at least 95% | 99.65% | bench `+test=workload` |
+| Delivered throughput, 90% uniform load | at least 95% | 99.65% | bench `+test=workload`, `make test` |
 | Delivered throughput, bursts of 32 at 80% load | at least 90% | 96.67% | bench `+test=burst` |
 | Latency, last ingress beat to first egress beat | at most 48 cycles | 44 cycles | bench `+test=latency` |
 | `core_clk` setup at SS, placed | 1,250 ps, WNS within 5% (-62 ps) | -0.3 ps (one endpoint) | run 3, runs/place.rst |
 | Hold, placed (ideal clocks) | not negative | +15.5 ps | run 3, runs/place.rst |
 | SLVT share | at most 35% of cells | 8.7% | run 3, runs/place.rst |
-| Utilization (cells and SRAMs over core less keep-out) | 52% | 51.2% before placement, 52.6% placed | `make check_outline`, run 3 |
-| Outline | 1.6:1 | 392 x 245 um | flow/settings.tcl |
+| Utilization (cells and SRAMs over core less keep-out) | 52% | 51.3% before placement (run 3: 51.2%, and 52.6% placed) | `make check_outline` on run 16, run 3 |
+| Outline | 1.6:1 | 396 x 247.5 um (runs 3 to 15: 392 x 245 um) | flow/settings.tcl, `make check_outline` on run 16 |
 | Keep-out, northeast | square of one fifth of the height, no cells, no M1 to M7 | 49 x 49 um | `make check_floorplan` |
-| Cells | planned 150,000, at most 300,000 | 156,051 synthesised (145,475 without buffers and ties) | runs/synthesis.rst |
+| Cells | planned 150,000, at most 300,000 | 163,183 synthesised (runs 12 to 15: 156,051) | run 16, runs/synthesis.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make test` |
-| Coverage, lines and branches | at least 90% | 99.2% and 98.3% | `make test` |
+| Coverage, lines and branches | at least 90% | 99.2% and 98.8% | `make test` |
 | Setup and hold after the tree, `func`, placement parasitics | not negative | setup -1.7 ps at SS, hold +17.5 ps at SS and +1.6 ps at FF | runs 8 and 9, runs/route.rst |
 | Hold after the tree, `shift`, placement parasitics | not negative | +20.7 ps at SS, -2.8 ps at FF | runs 8 and 9, runs/route.rst |
 | Clock latency, free and gated registers, SS | balanced | 433 and 427 ps mean | run 8, runs/route.rst |
@@ -66,8 +68,10 @@ The block is not signed off. The last full sign-off run is run 9's
 lvs, slack, clocks and electrical failed, runs/route.rst, section 16), and
 `signoff/pending` still gives its figures for every check that no later
 sign-off run has judged. The flow has since been reworked at each cause
-that run showed; run 15 (synthesis to detailed routing with commit
-`ab7c012`, runs/route.rst, section 25) is the current build.
+that run showed. Run 16, the changed RTL rebuilt from synthesis with the
+flow of commit `bcc0c11`, is the current build (runs/runs.rst); run 15
+(synthesis to detailed routing with commit `ab7c012`, runs/route.rst,
+section 25) is the last one routed.
 
 Closed since run 9:
 
@@ -106,11 +110,23 @@ SS, -30.6 ps at FF, in weight quantiser column 2) and had 170 data pins
 over 150 ps, worst 237.5 ps (runs/post_route.rst, section 12). That is a
 probe's result, not the stage's database.
 
+Worked on in the flow of commit `bcc0c11` (runs/post_route.rst, section
+13): the post-route and ECO repairs time the `shift` mode beside `func`,
+at SS and FF on the extracted wires, and repair its hold in the same
+`repair_timing`; the reports after rerouting give both modes. Before it,
+shift hold was repaired only on placement parasitics before global
+routing. On run 16's floorplan database the four scenes gave exactly the
+figures of single-mode sessions. It has not yet run on a routed
+database.
+
 Open, each with its figure in `signoff/pending` or in the records:
 
-- Run 15's post-route stage to its end in the flow's own run, its ECO
-  stage, final database, GDS and a full sign-off run; the figures in the
-  table below after routing are therefore still those of runs 9 and 14.
+- Run 16 to a routed database, its post-route and ECO stages with shift
+  timed, final database, GDS and a full sign-off run, with shift hold
+  measured on routed wires at SS, TT and FF.
+
+- The figures after routing in the table are therefore still those of
+  runs 9, 14 and 15, on the earlier RTL.
 - Transitions: 126 data pins over 150 ps after run 14's ECO stage;
   whether the new slew repair clears the rest is not yet measured on
   rerouted wires.
