@@ -257,6 +257,12 @@ owing VOQ in order from a rotating start. The start moves to the VOQ after
 each one returned. The resulting bound on the wait is given in the
 interface specification, section 4.3.
 
+The other counts that two events of one input can change in one cycle add
+them in a single update, so none is lost: a VOQ's occupied slots (a
+reservation, a slot free and a framing release), its cell count (a commit
+and a dequeue) and the pending counts of the statistics counters (an event
+in the cycle of the sweep's visit).
+
 4. Memories
 ===========
 
