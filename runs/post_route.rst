@@ -1056,5 +1056,28 @@ sessions:
      - +4,276.9 / -1,147.9 ps
 
 The figures are of an unplaced database and show only that the modes
-read alike. Not yet run: the repair on a routed database, its run time
-and memory with four scenes, and the reports after rerouting.
+read alike. A second probe ran the four scenes on run 16's tree
+(``clock_tree.odb``, placement estimates, resolved SDCs), then the
+routed repair's ``repair_timing -setup -hold`` with the stages' margins
+(4 threads). Before the repair, func matched a single-mode func session on
+the same database and shift matched the shift repair stage's own first
+report, to the tenth of a picosecond:
+
+::
+
+   slack probe_before func ss setup -4.9 tns -10.1 hold 1.4
+   slack probe_before func ff setup 372.1 tns 0.0 hold -9.3
+   slack probe_before shift ss setup 4045.4 tns 0.0 hold -85.0
+   slack probe_before shift ff setup 4464.2 tns 0.0 hold -66.8
+   [INFO RSZ-0046] Found 1310 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1635 hold buffers.
+   slack probe_after func ss setup 0.9 tns 0.0 hold 10.2
+   slack probe_after func ff setup 372.1 tns 0.0 hold 10.0
+   slack probe_after shift ss setup 4045.4 tns 0.0 hold 10.2
+   slack probe_after shift ff setup 4464.2 tns 0.0 hold 10.0
+
+One repair brought both modes to the 10 ps hold margin at both corners in
+308 s, with a peak of 5.2 GB. The shift repair stage, single-mode on the
+same database, inserted 204 scan hold cells and 1,484 hold buffers. This
+probe's database was not kept. Not yet run: the repair on a routed
+database with extracted parasitics, and the reports after rerouting.
