@@ -19,8 +19,9 @@ machines (sections 21 and 22), and run 13 the abutted balance chains
 routed (section 23), with the estimate that later proved to lack the
 capacitance of M2 to M4, and run 14 the corrected estimate routed, on
 parasitics extracted by the post-route stage (section 24; its repair in
-runs/post_route.rst, section 8), and run 15 its rebuild from synthesis on
-a new machine (section 25). Overflow is
+runs/post_route.rst, section 8), run 15 its rebuild from synthesis on
+a new machine (section 25), and run 16 the RTL with owed framing credits
+(section 27). Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
@@ -339,6 +340,16 @@ counted before detailed routing.
      - 0 router violations after iteration 9
      - not taken
      - 46 of rerouting at 12 threads under jemalloc (peak 44.0 GB, no swap; runs/post_route.rst, section 12)
+   * - 16
+     - global route, setup repaired (RTL 559533c, outline 396 x 247.5 um)
+     - 16
+     - 0.0
+     - 0
+     - +8.1 (FF -9.1), hold left to the post-route repair
+     - 0
+     - not run
+     - 48,965 placed (26,493 cells)
+     - 39 global route; 11 synthesis, 62 placement, 16 tree, 7 shift repair, 8 threads
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
