@@ -11,9 +11,14 @@
 # The stage, the parasitics, the mode and the output come from
 # RESOLVE_DATABASE, RESOLVE_SPEF, RESOLVE_MODE and RESOLVE_SDC.
 
+# load.tcl applies the stages' own thread count, and this session keeps
+# the one given on the command line, since two run side by side.
+set threads_given [ord::thread_count]
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+
+set_thread_count $threads_given
 
 set ::sdc_mode $::env(RESOLVE_MODE)
 if {$::sdc_mode ni {func shift}} {
@@ -23,6 +28,9 @@ if {$::sdc_mode ni {func shift}} {
 read_db $::env(RESOLVE_DATABASE)
 puts "instances renamed apart from nets: [rename_cells_apart_from_nets]"
 read_libraries
+
+# The parasitics go in ahead of the SDC, so the reference registers follow
+# the extracted tree, as at sign-off.
 read_spef -corner ss $::env(RESOLVE_SPEF)
 read_spef -corner ff $::env(RESOLVE_SPEF)
 read_constraints
