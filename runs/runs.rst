@@ -350,6 +350,16 @@ counted before detailed routing.
      - not run
      - 48,965 placed (26,493 cells)
      - 39 global route; 11 synthesis, 62 placement, 16 tree, 7 shift repair, 8 threads
+   * - 16
+     - detailed routing, stopped in iteration 1
+     - 16
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 71,375 router violations after iteration 0
+     - not taken
+     - 54 when stopped: pin access 7.5, iteration 0 46.3 at 12 threads (peak 42.7 GB, no swap)
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.

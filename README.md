@@ -69,9 +69,12 @@ lvs, slack, clocks and electrical failed, runs/route.rst, section 16), and
 `signoff/pending` still gives its figures for every check that no later
 sign-off run has judged. The flow has since been reworked at each cause
 that run showed. Run 16, the changed RTL rebuilt from synthesis with the
-flow of commit `bcc0c11`, is the current build (runs/runs.rst); run 15
-(synthesis to detailed routing with commit `ab7c012`, runs/route.rst,
-section 25) is the last one routed.
+flow of commit `bcc0c11`, is the current build (runs/route.rst, section
+27): global routing ended with no overflow, setup met at SS (0.0 ps) and
+hold +8.1 ps at SS and -9.1 ps at FF after its repair, and detailed
+routing was stopped during its second iteration, so it has no routed
+database yet. Run 15 (synthesis to detailed routing with commit
+`ab7c012`, runs/route.rst, section 25) is the last one routed.
 
 Closed since run 9:
 
@@ -197,7 +200,7 @@ Other targets:
 | `make check_floorplan` | Floorplan and scan targets on the placed database |
 | `make check_outline` | The outline against the 52% rule on the scan netlist |
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
-| `make post_route` | Setup, hold and transition repair on extracted parasitics in a session under glibc's malloc, then routing of the changed nets under jemalloc |
+| `make post_route` | Setup, hold and transition repair of `func` and `shift` at SS and FF on extracted parasitics in a session under glibc's malloc, routing of the changed nets under jemalloc, then timing of both modes on the rerouted wires |
 | `make eco` | The same repair once more on the repaired database, routing only when a cell changed |
 | `make compare_paths` | Worst routed setup paths at SS, stage by stage, on extraction and on the global-route estimate |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
