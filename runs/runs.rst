@@ -20,8 +20,9 @@ routed (section 23), with the estimate that later proved to lack the
 capacitance of M2 to M4, and run 14 the corrected estimate routed, on
 parasitics extracted by the post-route stage (section 24; its repair in
 runs/post_route.rst, section 8), run 15 its rebuild from synthesis on
-a new machine (section 25), and run 16 the RTL with owed framing credits
-(section 27). Overflow is
+a new machine (section 25), run 16 the RTL with owed framing credits
+(section 27), and run 17 its rebuild from synthesis on a new machine
+(section 28). Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
@@ -360,6 +361,36 @@ counted before detailed routing.
      - 71,375 router violations after iteration 0
      - not taken
      - 54 when stopped: pin access 7.5, iteration 0 46.3 at 12 threads (peak 42.7 GB, no swap)
+   * - 17
+     - global route, setup repaired (run 16 rebuilt from synthesis, flow 59d30aa)
+     - 16
+     - 0.0
+     - 0
+     - +8.1 (FF -9.1), hold left to the post-route repair
+     - 0
+     - not run
+     - not taken
+     - 24 global route; 8 synthesis, 50 placement, 10 tree, 5 shift repair, 8 threads
+   * - 17
+     - detailed routing
+     - 16
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 0 router violations after iteration 7
+     - not taken
+     - 86 with pin access, 12 threads (peak 42.7 GB, no swap)
+   * - 17
+     - post-route repair on extracted wires (func and shift), before rerouting
+     - 16
+     - +30.1 (-89.7 before repair)
+     - 0 (-16,578 before)
+     - +10.5 (FF +10.0), both modes (before: func -13.2, FF -23.5; shift -10.5, FF -18.0)
+     - not run
+     - rerouting stopped after three DRT-1231 stops
+     - not taken
+     - 24 repair with extraction; run stopped after 100 minutes of routing
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.

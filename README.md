@@ -16,10 +16,13 @@ The RTL changed after the layout runs below: commit `559533c` returns
 framing credits from a count per VOQ, so that none is lost (interface
 specification, section 4.3), and the larger netlist needs an outline of
 396 x 247.5 um. The bench, coverage and mutant figures are from
-`make test` at commit `35a060c` on that RTL, the synthesis count from run
-16 (synthesis to global placement so far, flow of commit `bcc0c11`). Every
-layout figure is still from the earlier RTL of commit `a7e79bc` and its
-outline of 392 x 245 um. The placement figures are from run 3
+`make test` at commit `35a060c` on that RTL, and sign-off's function
+groups gave the same on it (`--only`, run 17, runs/excerpts/signoff_run17_front.txt).
+The synthesis count is from runs 16 and 17, and the routed figures named
+run 17 are from that RTL rebuilt from synthesis with the flow of commit
+`59d30aa` (runs/route.rst, section 28). Every other layout figure is
+still from the earlier RTL of commit `a7e79bc` and its outline of 392 x
+245 um. The placement figures are from run 3
 (`make place_report`: SS, graded, ideal clocks) with the flow of commit
 `542f963`, and were given again to the tenth of a picosecond by runs 8
 and 9. The figures after placement are from run 9, with the flow of
@@ -49,15 +52,15 @@ runs/post_route.rst, sections 11 and 12).
 | Clock latency, free and gated registers, SS | balanced | 433 and 427 ps mean | run 8, runs/route.rst |
 | Setup and hold at global routing, `func` | not negative | setup -12.6 ps (TNS -155 ps) at SS, hold +26.0 ps at SS and +9.9 ps at FF | runs 8 and 9, runs/route.rst |
 | Scan shift through 16 chains in tree order, four-state reset check | pass | pass on the final netlist, 31,557 flops (reset check with two waived flops) | run 9, `make gate_checks` |
-| Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints; run 14 after its post-route and ECO stages -22.2 ps, TNS -1.0 ns; run 15 after the post-route repair and rerouting +5.0 ps (a probe, section 12 of runs/post_route.rst) | run 9, sign-off; runs 14 and 15, post-route stage |
+| Setup after routing, `func`, SS | WNS not negative | -135.4 ps, TNS -42.5 ns on 1,185 of 66,291 endpoints; run 14 after its post-route and ECO stages -22.2 ps, TNS -1.0 ns; run 15 after the post-route repair and rerouting +5.0 ps (a probe, section 12 of runs/post_route.rst); run 17 on the routed wires before repair -89.7 ps, TNS -16.6 ns | run 9, sign-off; runs 14, 15 and 17, post-route stage |
 | Clock skew at port registers, clock transition at TT | 62.5 ps, 60 ps | 82.7 ps at SS (one register), 157.8 ps on 115 clock pins | run 9, sign-off |
-| Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`); run 14 after its post-route and ECO stages, `func` +12.1 ps at SS and +8.1 ps at FF; run 15 after the post-route repair (probe), `func` -12.3 ps at SS and -30.6 ps at FF on five endpoints (`shift` not yet measured after routing) | run 9, sign-off; runs 14 and 15, post-route stage |
+| Hold after routing | not negative | `func` -8.5 ps at FF (6 endpoints), `shift` -67.0 ps at SS (`scan_in[12]`); run 14 after its post-route and ECO stages, `func` +12.1 ps at SS and +8.1 ps at FF; run 15 after the post-route repair (probe), `func` -12.3 ps at SS and -30.6 ps at FF on five endpoints; run 17 on the routed wires before repair, `func` -13.2 ps at SS and -23.5 ps at FF, `shift` -10.5 ps at SS and -18.0 ps at FF | run 9, sign-off; runs 14, 15 and 17, post-route stage |
 | Data transition | at most 150 ps | 1,408 pins over at SS, worst 315 ps; run 14 after its post-route stage, 128 pins over at SS, worst 382.1 ps (a clock gate's scan enable); run 15 after the post-route repair (probe), 170 pins over at SS, worst 237.5 ps | run 9, sign-off; runs 14 and 15, post-route stage |
 | Clock transition | at most 80 ps | 12 clock nets over at SS, worst 161.5 ps | run 9, `make check_final` |
 | Clock nets above the leaves on M6 and M7 | beyond pin access | 2,301 of 5,234 nets leave them, 2,967 um of wire beyond pin access | run 13, routed, the check of `make clock_layer_report` |
 | SLVT share | at most 35% of cells | 7.7% | run 9, `make check_final` |
 | Utilization, routed | 52% at the outline | 56.8% | run 9, `make check_floorplan_final` |
-| Detailed routing | no violation | none after iteration 8, 75 min with pin access at 12 threads, peak 43.1 GB, no swap | run 15, runs/route.rst |
+| Detailed routing | no violation | none after iteration 7, 86 min with pin access at 12 threads, peak 42.7 GB, no swap | run 17, runs/route.rst, section 28 |
 | DRC and LVS | no class beyond a stock block's, clean | run 9: DRC 154 markers in 10 rules beyond a stock block's, all over the matcher, LVS 156 shorts; run 14 before repair: LVS clean, DRC not yet read | run 9, sign-off; run 14, sign-off `--only` |
 | IR drop, static | at most 3% per rail | 0.79% on VDD, 0.62% on VSS (SRAM power as stated, so an estimate) | run 9, sign-off |
 
@@ -68,13 +71,19 @@ The block is not signed off. The last full sign-off run is run 9's
 lvs, slack, clocks and electrical failed, runs/route.rst, section 16), and
 `signoff/pending` still gives its figures for every check that no later
 sign-off run has judged. The flow has since been reworked at each cause
-that run showed. Run 16, the changed RTL rebuilt from synthesis with the
-flow of commit `bcc0c11`, is the current build (runs/route.rst, section
-27): global routing ended with no overflow, setup met at SS (0.0 ps) and
-hold +8.1 ps at SS and -9.1 ps at FF after its repair, and detailed
-routing was stopped during its second iteration, so it has no routed
-database yet. Run 15 (synthesis to detailed routing with commit
-`ab7c012`, runs/route.rst, section 25) is the last one routed.
+that run showed. Run 17, the changed RTL rebuilt from synthesis with the
+flow of commit `59d30aa`, is the current build (runs/route.rst, section
+28). It repeated run 16 to global routing (no overflow, setup 0.0 ps at
+SS after repair), and detailed routing converged to no violation in 86
+minutes. Its post-route stage timed `func` and `shift` together on the
+extracted wires: before repair `shift` hold missed by 10.5 ps at SS and
+18.0 ps at FF, and `func` setup by 89.7 ps at SS; one repair brought
+setup to +30.1 ps at SS and hold in both modes to +10.5 ps at SS
+and +10.0 ps at FF, on the estimate of the 1,184 changed nets. The stage's
+router, rerouting those nets, stopped three times on pins without an
+access point (DRT-1231) and was stopped during its third run, so the
+stage has no database and there are no figures on the rerouted wires
+yet. The four pins now lose their wires before the router starts.
 
 Closed since run 9:
 
@@ -119,17 +128,23 @@ at SS and FF on the extracted wires, and repair its hold in the same
 `repair_timing`; the reports after rerouting give both modes. Before it,
 shift hold was repaired only on placement parasitics before global
 routing. On run 16's floorplan database the four scenes gave exactly the
-figures of single-mode sessions. It has not yet run on a routed
-database.
+figures of single-mode sessions. Its repair has run once on a routed
+database (run 17, above); the reports after rerouting have not yet run.
 
 Open, each with its figure in `signoff/pending` or in the records:
 
-- Run 16 to a routed database, its post-route and ECO stages with shift
-  timed, final database, GDS and a full sign-off run, with shift hold
-  measured on routed wires at SS, TT and FF.
+- Run 17's post-route stage to its end (its repair is repeatable and
+  runs again), then the ECO stage, final database, GDS and a full
+  sign-off run, with shift hold measured by sign-off on routed wires at
+  SS, TT and FF.
 
 - The figures after routing in the table are therefore still those of
-  runs 9, 14 and 15, on the earlier RTL.
+  runs 9, 14 and 15, on the earlier RTL, and run 17's before repair.
+- The clock wires' placement estimate: the tree stage estimates them on
+  M6 and the later stages before global routing on M5, which is why a
+  fresh session on the tree's database reads hold -9.3 ps at FF where the
+  tree stage reads +0.9 ps (a probe, runs/route.rst, section 27). One
+  layer for both is a change that reruns the flow from the tree.
 - Transitions: 126 data pins over 150 ps after run 14's ECO stage;
   whether the new slew repair clears the rest is not yet measured on
   rerouted wires.
