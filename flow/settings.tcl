@@ -203,13 +203,13 @@ set post_route_end_iteration   24
 # stopped there three times, and each rerun costs the router's pin access
 # and most of an iteration.
 set post_route_access_reruns   6
-# Pins on which the router of run 15's post-route stage stopped with
-# DRT-1231, in the same order in two runs (the first also in run 13's):
-# their nets lose their wires before the router starts, so that it routes
-# them from the start instead of stopping and beginning again. The list
-# stays on one line, since a stage's stamp reads only lines that begin
-# with "set".
-set post_route_unwire_pins {g_input[4].u_reader.gen_buffer[0].word[24]$_DFF_P_/SE g_input[8].u_writer.beat_index[0]$_SDFFE_PP0P_/SE u_weight_quant.g_column[9].column_grade[0]$_DFF_P_/D g_input[14].u_reader.gen_buffer[0].word[79]$_DFF_P_/SI}
+# Pins on which the router of a post-route stage stopped with DRT-1231:
+# the first four in run 15's, in the same order in two runs (the first
+# also in run 13's), the other four in run 17's. Their nets lose their
+# wires before the router starts, so that it routes them from the start
+# instead of stopping and beginning again. The list stays on one line,
+# since a stage's stamp reads only lines that begin with "set".
+set post_route_unwire_pins {g_input[4].u_reader.gen_buffer[0].word[24]$_DFF_P_/SE g_input[8].u_writer.beat_index[0]$_SDFFE_PP0P_/SE u_weight_quant.g_column[9].column_grade[0]$_DFF_P_/D g_input[14].u_reader.gen_buffer[0].word[79]$_DFF_P_/SI g_input[4].u_bank.g_voq[2].row_depth[7]$_DFF_P_/SE g_input[15].u_reader.gen_buffer[0].word[98]$_DFF_P_/SI u_stat_counters.g_group[0].g_port[14].word[9]$_DFF_P_/D g_input[15].u_reader.gen_buffer[0].word[18]$_DFF_P_/SI}
 # Setup margin of the post-route repair, which times the nets that it
 # makes on an estimate. After run 14's post-route repair, setup on the
 # estimate was 0.0 ps and -46.4 ps on the rerouted wires; after its ECO
