@@ -144,14 +144,15 @@ $(eval $(call layout_stage,detail_route,detail_route.tcl,global_route,Routing De
 # Timing and transition violations are fixed in post_route, which repairs
 # on parasitics extracted from the routed wires and reroutes the nets that
 # it changed. The ECO stage runs the same repair on its result, for the
-# violations that the rerouting leaves, and skips the router when the
-# repair changes nothing. In both, the repair runs in a session of its own
+# violations that the rerouting leaves, and reroutes those nets with the
+# nets that the post-route router's markers name; it skips the router when
+# the repair changes nothing and no marker is left. In both, the repair runs in a session of its own
 # under glibc's malloc (repair_routed.tcl), and the router under jemalloc.
 # The repair and the reports after rerouting time the func and shift modes
 # together (modes.tcl).
 ROUTED_REPAIR := $(TREE_COMMON) $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/modes.tcl $(SCRIPTS)/resolve_sdc.tcl $(SCRIPTS)/routed_timing.tcl $(SCRIPTS)/routed_reports.tcl $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/slew_repair.tcl
 $(eval $(call layout_stage,post_route,post_route.tcl,detail_route,Repair Routing Routing_capacity Post_route Legalization,detail_route.odb,$(ROUTED_REPAIR)))
-$(eval $(call layout_stage,eco,eco.tcl,post_route,Repair Routing Routing_capacity Post_route Eco Legalization,post_route.odb,$(ROUTED_REPAIR) $(SCRIPTS)/post_route.tcl))
+$(eval $(call layout_stage,eco,eco.tcl,post_route,Repair Routing Routing_capacity Post_route Eco Legalization,post_route.odb,$(ROUTED_REPAIR)))
 
 .PHONY: route
 route: detail_route

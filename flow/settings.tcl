@@ -196,7 +196,10 @@ set route_end_iteration    24
 set post_route_repair_threads  8
 set post_route_threads         12
 # Iterations from 0 to 2 only route the nets without wires, and the later
-# ones work on the violations, those left by the first routing included.
+# ones work on the violations of the nets that the run routes. Markers
+# between nets that had wires when the run began stay: run 18's post-route
+# router, begun again from its first run's wires, ended at 2,340. The ECO
+# stage reroutes the nets that such markers name (eco.tcl).
 set post_route_end_iteration   24
 # Reruns of the router after a pin without an access point (DRT-1231).
 # Run 15's post-route stage, with its router in the repair's session,
