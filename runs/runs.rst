@@ -21,8 +21,9 @@ capacitance of M2 to M4, and run 14 the corrected estimate routed, on
 parasitics extracted by the post-route stage (section 24; its repair in
 runs/post_route.rst, section 8), run 15 its rebuild from synthesis on
 a new machine (section 25), run 16 the RTL with owed framing credits
-(section 27), and run 17 its rebuild from synthesis on a new machine
-(section 28). Overflow is
+(section 27), run 17 its rebuild from synthesis on a new machine
+(section 28), and run 18 the post-route and later stages on run 17's
+routed database (section 29). Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
@@ -391,6 +392,26 @@ counted before detailed routing.
      - rerouting stopped after three DRT-1231 stops
      - not taken
      - 24 repair with extraction; run stopped after 100 minutes of routing
+   * - 18
+     - post-route stage, rerouted and extracted (run 17's routed database, flow 14c6f9f)
+     - 16
+     - -40.7
+     - -1,004
+     - +10.3 (FF +6.8); shift +10.3 (FF +7.4)
+     - not run
+     - 2,340 router violations left (section 29 of runs/route.rst)
+     - not taken
+     - 22 repair; 79 routing with one DRT-1231 rerun (12 threads, peak 43.5 GB); 7 extraction and timing
+   * - 18
+     - ECO stage, rerouted and extracted (flow b86ddc2)
+     - 16
+     - +13.9
+     - 0
+     - +10.1 (FF +7.4); shift +10.1 (FF +7.4)
+     - not run
+     - 0 router violations after iteration 9
+     - not taken
+     - 13 repair; 55 routing (12 threads, peak 43.5 GB); 8 extraction and timing
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
