@@ -412,6 +412,16 @@ counted before detailed routing.
      - 0 router violations after iteration 9
      - not taken
      - 13 repair; 55 routing (12 threads, peak 43.5 GB); 8 extraction and timing
+   * - 18
+     - final database, sign-off's groups with ``--only`` (own extraction, SS, TT and FF, both modes)
+     - 16
+     - +13.9
+     - 0
+     - +10.1 (TT +17.1, FF +8.5), both modes
+     - not run
+     - routing clean; DRC none beyond the rules that stock blocks break (200 of 1,000 windows)
+     - 52,429 (29,957 cells by sign-off, 22,472 SRAMs)
+     - 15 finish, GDS and views; sign-off groups side by side from 09:32
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.
