@@ -116,7 +116,7 @@ Open, each with its figure in `signoff/pending` or in the records:
   layer for both is a change that reruns the flow from the tree.
 - Clock tree: insertion delay (430 to 437 ps mean at SS in run 15), with
   14,579 hold buffers at the tree (run 17), is not yet reworked.
-- Run time: from synthesis to the final database takes about six hours
+- Run time: from synthesis to the final database takes about six and a half hours
   on this machine (runs 17 and 18), and a whole sign-off run about three
   more; CI took 22 minutes at its last run.
 
