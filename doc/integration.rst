@@ -16,17 +16,16 @@ and an AHB-Lite slave on ``hclk`` at 250 MHz. Its ports and their behaviour
 are given in the *sch_plane interface specification* and its structure in
 the *sch_plane design specification*.
 
-The block as built is that of run 9, routed, filled and streamed from the
-frozen RTL (*sch_plane clock tree and routing*, section 15). It is not
-signed off, because its sign-off run ended with ``SIGNOFF FAIL``
-(section 12). Every figure below names the run that made it. "Run 9" is
-the finish stage or the sign-off run of run 9, and "hand-off of run 9" is
-``make handoff`` on run 9's final database with the flow of commit
-``80eda3a`` (*sch_plane clock tree and routing*, section 18). The current
-RTL returns framing credits from a count per VOQ (*sch_plane design
-specification*, section 3.6), and its outline is 396.0 x 247.5 um (section
-7.1 there). No hand-off of that netlist exists yet, so the outline, pins
-and figures below are still those of run 9.
+The outline, pins and figures below are those of run 9, routed, filled
+and streamed from the frozen RTL (*sch_plane clock tree and routing*,
+section 15). Run 9 is not signed off, because its sign-off run ended with
+``SIGNOFF FAIL`` (section 12). Every figure below names the run that made
+it. "Run 9" is the finish stage or the sign-off run of run 9, and
+"hand-off of run 9" is ``make handoff`` on run 9's final database with the
+flow of commit ``80eda3a`` (*sch_plane clock tree and routing*, section
+18). The current layout is run 18, from RTL that returns framing credits
+from a count per VOQ (*sch_plane design specification*, section 3.6); its
+outline is 396.0 x 247.5 um (section 7.1 there).
 
 2. Views
 ========
@@ -82,7 +81,7 @@ corner.
 3. Outline and keep-out
 =======================
 
-The outline, fixed at RTL freeze and derived in the *sch_plane design
+The outline of run 9, derived by the rule of the *sch_plane design
 specification*, section 7.1, is listed below.
 
 ==============================  ==========================================

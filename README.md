@@ -38,7 +38,7 @@ and global-routing rows are from runs 8 and 9 on that RTL.
 | SLVT share | at most 35% of cells | 8.7% | run 3, runs/place.rst |
 | Utilization (cells and SRAMs over core less keep-out) | 52% | 51.3% before placement (run 3: 51.2%, and 52.6% placed) | `make check_outline` on runs 16 and 18, run 3 |
 | Outline | 1.6:1 | 396 x 247.5 um (runs 3 to 15: 392 x 245 um) | flow/settings.tcl, `make check_outline` on run 16 |
-| Keep-out, northeast | square of one fifth of the height, no cells, no M1 to M7 | 49 x 49 um | `make check_floorplan` |
+| Keep-out, northeast | square of one fifth of the height, no cells, no M1 to M7 | 49.5 x 49.5 um, no cell, no supply or signal shape on M1 to M7 | run 18, `make check_floorplan_final` |
 | Cells | planned 150,000, at most 300,000 | 163,183 synthesised; 200,123 standard cells in the final database | runs 16 to 18, runs/synthesis.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make test`; sign-off, run 18 |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.8% | `make test` |
