@@ -179,6 +179,7 @@ Other targets:
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
 | `make post_route` | Setup, hold and transition repair of `func` and `shift` at SS and FF on extracted parasitics in a session under glibc's malloc, routing of the changed nets under jemalloc, then timing of both modes on the rerouted wires |
 | `make eco` | The same repair once more on the repaired database, routing only when a cell changed |
+| `make skew_eco` | Two port registers late on their clock tree get a buffer of their own one level higher, with delay cells on the scan inputs that they drive; then timing of both modes and a count of the pins over the transition limits at SS, TT and FF |
 | `make compare_paths` | Worst routed setup paths at SS, stage by stage, on extraction and on the global-route estimate |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
 | `make views` | GDS, abstract LEF and a timing model for SS and FF |
