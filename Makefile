@@ -154,12 +154,6 @@ ROUTED_REPAIR := $(TREE_COMMON) $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/modes.tc
 $(eval $(call layout_stage,post_route,post_route.tcl,detail_route,Repair Routing Routing_capacity Post_route Legalization,detail_route.odb,$(ROUTED_REPAIR)))
 $(eval $(call layout_stage,eco,eco.tcl,post_route,Repair Routing Routing_capacity Post_route Eco Legalization,post_route.odb,$(ROUTED_REPAIR)))
 
-# Two port registers late on their tree get a buffer of their own one
-# level higher, with delay cells on the scan inputs that they drive
-# (skew_eco.tcl).
-SKEW_ECO_INPUTS := $(TREE_COMMON) $(SCRIPTS)/eco_routing.tcl $(SCRIPTS)/wire_nets.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/modes.tcl $(SCRIPTS)/resolve_sdc.tcl $(SCRIPTS)/routed_timing.tcl $(SCRIPTS)/routed_reports.tcl
-$(eval $(call layout_stage,skew_eco,skew_eco.tcl,eco,Routing Routing_capacity Post_route Skew_ECO Legalization,eco.odb,$(SKEW_ECO_INPUTS)))
-
 .PHONY: route
 route: detail_route
 
@@ -171,10 +165,10 @@ FINAL        := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAGS      := L R SL
 
-$(STAMPS)/finish: $(STAMPS)/skew_eco FORCE
-	$(call stamp,$@,$(SCRIPTS)/finish.tcl $(SCRIPTS)/m8_mesh.tcl $(SCRIPTS)/names.tcl $(STAGE_COMMON) $(TREE_COMMON) $(STAMPS)/skew_eco,$(foreach section,Run Finish,$(call SETTINGS_SECTION,$(section));))
+$(STAMPS)/finish: $(STAMPS)/eco FORCE
+	$(call stamp,$@,$(SCRIPTS)/finish.tcl $(SCRIPTS)/m8_mesh.tcl $(SCRIPTS)/names.tcl $(STAGE_COMMON) $(TREE_COMMON) $(STAMPS)/eco,$(foreach section,Run Finish,$(call SETTINGS_SECTION,$(section));))
 
-$(FINAL)/6_final.odb: $(STAMPS)/finish | $(BUILD)/skew_eco.odb
+$(FINAL)/6_final.odb: $(STAMPS)/finish | $(BUILD)/eco.odb
 	@mkdir -p $(LOGS) $(FINAL)
 	$(OPENROAD) $(SCRIPTS)/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -5 $(LOGS)/finish.log; exit 1; }
 	@grep "^slack final" $(LOGS)/finish.log
@@ -631,7 +625,7 @@ clean_layout:
 	rm -rf $(BUILD)/*.odb $(STAMPS)/floorplan $(STAMPS)/pdn $(STAMPS)/tapcell \
 	    $(STAMPS)/scan_swap $(STAMPS)/global_place $(STAMPS)/scan_stitch $(STAMPS)/detail_place \
 	    $(STAMPS)/clock_tree $(STAMPS)/shift_repair $(STAMPS)/global_route $(STAMPS)/detail_route \
-	    $(STAMPS)/post_route $(STAMPS)/eco $(STAMPS)/skew_eco $(STAMPS)/finish $(FINAL)
+	    $(STAMPS)/post_route $(STAMPS)/eco $(STAMPS)/finish $(FINAL)
 
 # ===========================================================================
 # Model, tests and continuous integration

@@ -236,32 +236,6 @@ set post_route_slew_buffer     BUFx6f_ASAP7_75t_L
 set eco_slew_rounds            3
 
 # ===========================================================================
-# Skew ECO
-# ===========================================================================
-
-# Registers that get a buffer of their own, fed from the net two buffer
-# levels above their leaf net. In run 18 these two port registers, the
-# heads of scan chains 6 and 7 in weight quantiser column 3, arrived at
-# 493.4 and 493.9 ps at SS against a mean of 416.9 ps over the 1,370 port
-# registers (sign-off), 77 ps after it where the limit is 62.5 ps. A timing
-# probe on the ECO stage's extraction, with the two clock pins moved one
-# level up and left unwired, gave 55.6 ps earlier at SS and 36.5 ps
-# earlier at FF.
-set skew_eco_registers {u_weight_quant.g_column[3].column_grade[8]$_DFF_P_ u_weight_quant.g_column[3].column_grade[10]$_DFF_P_}
-set skew_eco_buffer BUFx12f_ASAP7_75t_L
-# Delay cell placed before each scan input that a moved register drives.
-# The same probe took hold at FF on those two scan inputs from 18.6 and
-# 20.1 ps to -14.8 and -7.9 ps; the kit's HB4xp67 adds 28 to 34 ps at FF
-# for light loads, which restores the 10 ps hold margin on both.
-set skew_eco_delay_cell HB4xp67_ASAP7_75t_L
-# Transition limits counted after the stage by corner, ps: the SDC's
-# 150 ps on data pins and 80 ps on clock pins, and the 60 ps that the
-# sign-off limits set on register clock pins at TT
-set skew_eco_limits {tt {clock 60 data 150} ss {clock 80 data 150} ff {clock 80 data 150}}
-# Threads of each of the three counting sessions that run side by side
-set eco_timer_threads 4
-
-# ===========================================================================
 # Legalization
 # ===========================================================================
 

@@ -22,8 +22,9 @@ parasitics extracted by the post-route stage (section 24; its repair in
 runs/post_route.rst, section 8), run 15 its rebuild from synthesis on
 a new machine (section 25), run 16 the RTL with owed framing credits
 (section 27), run 17 its rebuild from synthesis on a new machine
-(section 28), and run 18 the post-route and later stages on run 17's
-routed database (section 29). Overflow is
+(section 28), run 18 the post-route and later stages on run 17's
+routed database (section 29), and run 19 three versions of a stage after
+run 18's ECO stage, none kept (section 30). Overflow is
 that of global routing; area is standard cells plus SRAMs. DRC is not
 counted before detailed routing.
 
@@ -422,6 +423,36 @@ counted before detailed routing.
      - routing clean; DRC none beyond the rules that stock blocks break (200 of 1,000 windows)
      - 52,429 (29,957 cells by sign-off, 22,472 SRAMs)
      - 15 finish, GDS and views; sign-off groups side by side from 09:32
+   * - 19
+     - wire ECO, first version: 35 nets over bars 5 ps under the limits rerouted on M6/M7 guides, two port registers one clock level up (not kept)
+     - 16
+     - +14.2
+     - 0
+     - +10.8 (FF -7.3), both modes
+     - 602 tracks on the redrawn M6/M7 edges
+     - 0 router violations after iteration 7
+     - not taken
+     - about 75 in all
+   * - 19
+     - wire ECO, second version: 33 nets split by a copy of their buffer, two port registers on a buffer of their own (not kept)
+     - 16
+     - -70.4
+     - -426.5
+     - -161.8 (FF -90.8), both modes
+     - not taken
+     - 0 router violations after iteration 6 (peak 44.8 GB)
+     - not taken
+     - 56 in all
+   * - 19
+     - skew ECO (commit 8e31196): two port registers on a buffer of their own, delay cells on their scan paths (not kept)
+     - 16
+     - +13.9
+     - 0
+     - +10.1 (FF -11.8), both modes
+     - not taken
+     - 0 router violations after iteration 5 (31 min, peak 44.7 GB)
+     - not taken
+     - 53 in all
 
 The records are in runs/place.rst and runs/route.rst, with the cell counts in
 runs/synthesis.rst and the model's figures in runs/model.rst.

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-open_stage skew_eco
+open_stage eco
 
 set final_dir [file join $build_dir final]
 set reports   [file join $build_dir reports]

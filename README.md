@@ -98,6 +98,14 @@ Open, each with its figure in `signoff/pending` or in the records:
 - Clock skew: two port registers of the weight quantiser 77.0 ps from the
   mean at SS, against 62.5 ps; the port registers are not balanced after
   routing.
+- Three ECOs on run 18's routed database for these two items (run 19:
+  rerouting on M6/M7, splitting the long nets with copies of their
+  buffers, and a buffer of its own for the two port registers) each broke
+  hold at FF, by 7.3 to 90.8 ps, and none is kept (runs/route.rst,
+  section 30). The clock slews and the skew come from the gated column
+  trees of the weight quantiser, whose leaves span 40 to 90 um on thin
+  layers; they are work for the clock tree stage (leaf span, balance of
+  the gated subtrees) with the flow rerun from the tree.
 - Clock layers: 2,270 of 5,150 clock nets above the leaves leave M6 and M7
   beyond pin access; the short nets between nearby clock cells are joined
   on M2 to M4 by the detailed router outside their guides.
@@ -179,7 +187,6 @@ Other targets:
 | `make route` | Clock tree with functional repair, shift repair, global routing with repair, detailed routing |
 | `make post_route` | Setup, hold and transition repair of `func` and `shift` at SS and FF on extracted parasitics in a session under glibc's malloc, routing of the changed nets under jemalloc, then timing of both modes on the rerouted wires |
 | `make eco` | The same repair once more on the repaired database, routing only when a cell changed |
-| `make skew_eco` | Two port registers late on their clock tree get a buffer of their own one level higher, with delay cells on the scan inputs that they drive; then timing of both modes and a count of the pins over the transition limits at SS, TT and FF |
 | `make compare_paths` | Worst routed setup paths at SS, stage by stage, on extraction and on the global-route estimate |
 | `make finish gds` | Fill, final database, DEF, netlist, SPEF, timing reports, GDS |
 | `make views` | GDS, abstract LEF and a timing model for SS and FF |
