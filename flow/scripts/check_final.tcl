@@ -704,17 +704,30 @@ if {"arcs" in $groups} {
     set from  [all_registers -clock $clock -edge_triggered -clock_pins]
     set to    [all_registers -clock $clock -edge_triggered -data_pins]
 
-    # Worst setup and hold paths between registers of the first clock, derated
-    set derated [dict create]
-    foreach check {max min} {
-        dict set derated $check [path_points [list -path_delay $check -from $from -to $to]]
+    # The clock pins of flip-flops alone. The worst hold path of all
+    # registers can start at an SRAM and end at a flip-flop with no data
+    # cell between them (run 18), so the worst setup and hold paths that
+    # start at a flip-flop are read as well.
+    set flops {}
+    foreach pin $from {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend flops $pin }
+    }
+    if {![llength $flops]} { give_up "no flip-flop of $clock" }
+
+    # Worst setup and hold paths between registers of the first clock, and
+    # from its flip-flops, derated
+    set derated {}
+    foreach launch [list $from $flops] {
+        foreach check {max min} {
+            lappend derated $check [path_points [list -path_delay $check -from $launch -to $to]]
+        }
     }
 
     # The same paths without derates, held to the same pins. The launch
     # register's clock pin is the first register clock pin on the path.
     unset_timing_derate
     set ratios [dict create]
-    dict for {check points} $derated {
+    foreach {check points} $derated {
         set start   {}
         set through {}
         foreach point $points {
@@ -765,7 +778,7 @@ if {"arcs" in $groups} {
         if {$off} { lappend faults [format "%d %s arcs off %.2f" $off $key $wanted] }
     }
     report grade_arcs_$role [expr {[llength $faults] == 0}] \
-        "[file tail $mode_sdc] on the worst setup and hold paths against the same paths without derates:\
+        "[file tail $mode_sdc] on the worst setup and hold paths, from all registers and from flip-flops, against the same paths without derates:\
          [join $seen {, }]; faults [list $faults]"
 }
 

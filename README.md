@@ -109,9 +109,6 @@ Open, each with its figure in `signoff/pending` or in the records:
 - Clock layers: 2,270 of 5,150 clock nets above the leaves leave M6 and M7
   beyond pin access; the short nets between nearby clock cells are joined
   on M2 to M4 by the detailed router outside their guides.
-- The derate grade check on the slow corner fails for want of a data
-  cell on the worst hold path, which runs from an SRAM output straight to
-  a register; every arc it read held its derate.
 - The post-route stage's router, begun again after a pin without an
   access point (DRT-1231), leaves violations between the wires of its
   first run; the ECO stage reroutes their nets (run 18: 2,340 markers
