@@ -74,6 +74,7 @@ each run with `--only` on its final database and GDS, gave
 | electrical | open: 5 data pins over 150 ps at SS, worst 168.4 ps |
 | clocks | fail: port-register skew 77.0 ps at SS against 62.5 ps; clock slew 98.3 ps at TT against 60 ps |
 | placement, macros, grid, power, ir, lvs, routing, drc | pass (antenna: the kit has no rules) |
+| placement, goals (after the outline's limits were derived again) | placement pass; die area 98,010 um2 meets its goal; the bench goals had no figure, the front group being left out |
 
 The slack, routing, drc and clocks runs also failed on rows of
 `signoff/pending` under which nothing failed any more; those rows are
